@@ -1,0 +1,320 @@
+// Five node banks with their address and read registers at the pins, and the table access port.
+module node_banks (
+  input  logic             pclk,
+  input  logic             prst_n,
+  input  logic             prst_sync_n,
+  input  logic             scan_en,
+  input  logic             hold_next,
+  output logic             hold,
+  input  logic             vertex_valid,
+  input  logic [4:0][8:0]  vertex_word,
+  input  logic [2:0]       rotation,
+  input  logic [3:0][8:0]  vertex_fraction,
+  input  logic             vertex_eol,
+  input  logic             vertex_eop,
+  output logic             address_valid,
+  output logic             array_valid,
+  output logic             read_valid,
+  output logic [4:0][59:0] read_data,
+  output logic [2:0]       read_rotation,
+  output logic [3:0][8:0]  read_fraction,
+  output logic             read_eol,
+  output logic             read_eop,
+  input  logic             tbl_req,
+  input  logic             tbl_write,
+  input  logic [2:0]       tbl_target,
+  input  logic [11:0]      tbl_index,
+  input  logic [63:0]      tbl_wdata,
+  output logic             tbl_done,
+  output logic [63:0]      tbl_rdata,
+  output logic             curve_load,
+  output logic [1:0]       curve_select,
+  output logic             curve_write,
+  output logic [7:0]       curve_addr,
+  output logic [15:0]      curve_wdata,
+  output logic             curve_capture,
+  input  logic [15:0]      curve_rdata
+);
+
+  // HOLD COPY
+  (* keep *) logic hold_middle;
+
+  (* keep *)
+  always_ff @(posedge pclk or negedge prst_n) begin
+    if (!prst_n) begin
+      hold_middle <= 1'b0;
+    end else begin
+      hold_middle <= hold_next;
+    end
+  end
+
+  assign hold = hold_middle;
+
+  // TABLE REQUEST STAGING
+  // No flop on the table path has an asynchronous reset, so a reset cannot move a write address.
+  logic        table_write;
+  logic [2:0]  table_target;
+  logic [7:0]  table_entry;
+  logic [63:0] table_wdata;
+  logic [2:0]  table_bank;
+  logic [8:0]  table_word;
+  logic [2:0]  node_bank;
+  logic [8:0]  node_word;
+  logic        staging_clk;
+
+  node_map table_map (
+    .i    (tbl_index[11:9]),
+    .j    (tbl_index[8:6]),
+    .k    (tbl_index[5:3]),
+    .l    (tbl_index[2:0]),
+    .bank (node_bank),
+    .word (node_word)
+  );
+
+  clock_gate gate_staging (
+    .clk         (pclk),
+    .enable      (tbl_req),
+    .test_enable (scan_en),
+    .gated_clk   (staging_clk)
+  );
+
+  always_ff @(posedge staging_clk) begin
+    table_write <= tbl_write;
+    table_target <= tbl_target;
+    table_entry <= tbl_index[7:0];
+    table_wdata <= tbl_wdata;
+    table_bank <= node_bank;
+    table_word <= node_word;
+  end
+
+  // TABLE SEQUENCE
+  // Steps are pins loaded, array access, read capture at the pins, answer.
+  logic [3:0] table_step;
+
+  always_ff @(posedge pclk) begin
+    table_step <= {4{prst_sync_n}} & {table_step[2:0], tbl_req};
+    tbl_done <= prst_sync_n & table_step[3];
+  end
+
+  logic table_node;
+  logic node_load;
+  logic table_read_capture;
+
+  assign table_node = table_target[2];
+  assign node_load = table_step[0] & table_node;
+  assign table_read_capture = table_step[2] & ~table_write;
+
+  // CURVE TABLE ACCESS
+  assign curve_load = table_step[0] & ~table_node;
+  assign curve_select = table_target[1:0];
+  assign curve_write = table_write;
+  assign curve_addr = table_entry;
+  assign curve_wdata = table_wdata[15:0];
+  assign curve_capture = table_read_capture & ~table_node;
+
+  // SIDE BAND PIPELINE
+  logic [2:0]      address_rotation;
+  logic [2:0]      array_rotation;
+  logic [3:0][8:0] address_fraction;
+  logic [3:0][8:0] array_fraction;
+  logic [1:0]      address_marker;
+  logic [1:0]      array_marker;
+  logic            address_advance;
+  logic            array_advance;
+  logic            read_advance;
+  logic            address_clk;
+  logic            array_clk;
+  logic            read_clk;
+
+  assign address_advance = ~hold_middle & (vertex_valid | address_valid);
+  assign array_advance = ~hold_middle & (address_valid | array_valid);
+  assign read_advance = ~hold_middle & (array_valid | read_valid);
+
+  clock_gate gate_address (
+    .clk         (pclk),
+    .enable      (address_advance),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  clock_gate gate_array (
+    .clk         (pclk),
+    .enable      (array_advance),
+    .test_enable (scan_en),
+    .gated_clk   (array_clk)
+  );
+
+  clock_gate gate_read (
+    .clk         (pclk),
+    .enable      (read_advance),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge prst_n) begin
+    if (!prst_n) begin
+      address_valid <= 1'b0;
+    end else begin
+      address_valid <= vertex_valid;
+    end
+  end
+
+  always_ff @(posedge address_clk) begin
+    address_rotation <= rotation;
+    address_fraction <= vertex_fraction;
+    address_marker <= {vertex_eop, vertex_eol};
+  end
+
+  always_ff @(posedge array_clk or negedge prst_n) begin
+    if (!prst_n) begin
+      array_valid <= 1'b0;
+    end else begin
+      array_valid <= address_valid;
+    end
+  end
+
+  always_ff @(posedge array_clk) begin
+    array_rotation <= address_rotation;
+    array_fraction <= address_fraction;
+    array_marker <= address_marker;
+  end
+
+  always_ff @(posedge read_clk or negedge prst_n) begin
+    if (!prst_n) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= array_valid;
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
+    read_rotation <= array_rotation;
+    read_fraction <= array_fraction;
+    read_eol <= array_marker[0];
+    read_eop <= array_marker[1];
+  end
+
+  // BANKS
+  // MEN and REN are registered one cycle ahead of the read edge, from the next hold value.
+  logic            read_next;
+  logic [4:0][63:0] bank_read;
+
+  assign read_next = ~hold_next & (hold_middle ? address_valid : vertex_valid);
+
+  for (genvar b = 0; b < 5; b++) begin : g_bank
+    logic        selected;
+    logic        pin_advance;
+    logic        data_advance;
+    logic        enable_advance;
+    logic        capture_advance;
+    logic        pin_clk;
+    logic        data_clk;
+    logic        enable_clk;
+    logic        capture_clk;
+    logic [8:0]  address;
+    logic [63:0] write_data;
+    logic        men;
+    logic        wen;
+    logic        ren;
+    logic [63:0] dout;
+
+    assign selected = node_load & (table_bank == 3'(b));
+    assign pin_advance = address_advance | selected;
+    assign data_advance = selected & table_write;
+    assign enable_advance = ~prst_sync_n | selected | men | vertex_valid | address_valid;
+    assign capture_advance = read_advance | (table_read_capture & table_node & (table_bank == 3'(b)));
+
+    // address transport stage
+    clock_gate gate_pin (
+      .clk         (pclk),
+      .enable      (pin_advance),
+      .test_enable (scan_en),
+      .gated_clk   (pin_clk)
+    );
+
+    always_ff @(posedge pin_clk) begin
+      address <= node_load ? table_word : vertex_word[b];
+    end
+
+    // write data
+    clock_gate gate_data (
+      .clk         (pclk),
+      .enable      (data_advance),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      write_data <= table_wdata;
+    end
+
+    // enable pins
+    clock_gate gate_enable (
+      .clk         (pclk),
+      .enable      (enable_advance),
+      .test_enable (scan_en),
+      .gated_clk   (enable_clk)
+    );
+
+    always_ff @(posedge enable_clk) begin
+      men <= prst_sync_n & (read_next | selected);
+      wen <= prst_sync_n & selected & table_write;
+      ren <= prst_sync_n & (read_next | (selected & ~table_write));
+    end
+
+    sram_512x64 bank (
+      .clk     (pclk),
+      .scan_en (scan_en),
+      .men     (men),
+      .wen     (wen),
+      .ren     (ren),
+      .addr    (address),
+      .din     (write_data),
+      .dout    (dout)
+    );
+
+    // read register
+    clock_gate gate_capture (
+      .clk         (pclk),
+      .enable      (capture_advance),
+      .test_enable (scan_en),
+      .gated_clk   (capture_clk)
+    );
+
+    logic [63:0] captured;
+
+    always_ff @(posedge capture_clk) begin
+      captured <= dout;
+    end
+
+    assign bank_read[b] = captured;
+    assign read_data[b] = captured[59:0];
+  end
+
+  // TABLE ANSWER
+  logic answer_clk;
+
+  clock_gate gate_answer (
+    .clk         (pclk),
+    .enable      (table_step[3]),
+    .test_enable (scan_en),
+    .gated_clk   (answer_clk)
+  );
+
+  logic [63:0] table_answer;
+
+  always_comb begin
+    case (table_bank)
+      3'd0:    table_answer = bank_read[0];
+      3'd1:    table_answer = bank_read[1];
+      3'd2:    table_answer = bank_read[2];
+      3'd3:    table_answer = bank_read[3];
+      default: table_answer = bank_read[4];
+    endcase
+  end
+
+  always_ff @(posedge answer_clk) begin
+    tbl_rdata <= table_node ? table_answer : {48'd0, curve_rdata};
+  end
+
+endmodule

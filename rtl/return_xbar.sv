@@ -1,0 +1,64 @@
+// Return crossbar, puts the bank read data into vertex slot order by rotation s0.
+module return_xbar (
+  input  logic             pclk,
+  input  logic             prst_n,
+  input  logic             scan_en,
+  input  logic             hold,
+  input  logic             read_valid,
+  input  logic [4:0][59:0] read_data,
+  input  logic [2:0]       read_rotation,
+  input  logic [3:0][8:0]  read_fraction,
+  input  logic             read_eol,
+  input  logic             read_eop,
+  output logic             slot_valid,
+  output logic [4:0][59:0] slot_data,
+  output logic [3:0][8:0]  slot_fraction,
+  output logic             slot_eol,
+  output logic             slot_eop
+);
+
+  // SLOT SELECT
+  // Vertex m was read from bank (s0 + m) mod 5.
+  logic [4:0][59:0] slot_next;
+
+  for (genvar m = 0; m < 5; m++) begin : g_slot
+    always_comb begin
+      case (read_rotation)
+        3'd0:    slot_next[m] = read_data[m % 5];
+        3'd1:    slot_next[m] = read_data[(m + 1) % 5];
+        3'd2:    slot_next[m] = read_data[(m + 2) % 5];
+        3'd3:    slot_next[m] = read_data[(m + 3) % 5];
+        default: slot_next[m] = read_data[(m + 4) % 5];
+      endcase
+    end
+  end
+
+  // SLOT STAGE
+  logic slot_advance;
+  logic slot_clk;
+
+  assign slot_advance = ~hold & (read_valid | slot_valid);
+
+  clock_gate gate_slot (
+    .clk         (pclk),
+    .enable      (slot_advance),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge prst_n) begin
+    if (!prst_n) begin
+      slot_valid <= 1'b0;
+    end else begin
+      slot_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge slot_clk) begin
+    slot_data <= slot_next;
+    slot_fraction <= read_fraction;
+    slot_eol <= read_eol;
+    slot_eop <= read_eop;
+  end
+
+endmodule
