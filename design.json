@@ -25,24 +25,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "pclk", "period_ns": 8.70, "target_ns": 8.70},
-    {"port": "hclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "pclk",
+      "period_ns": 8.7,
+      "target_ns": 8.7
+    },
+    {
+      "port": "hclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "presetn", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "presetn",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "unimak_cse_tb",
-    "files": ["tb/unimak_cse_tb.sv"],
+    "files": [
+      "tb/ahb_master.sv",
+      "tb/stream_checker.sv",
+      "tb/ahb_checker.sv",
+      "tb/unimak_cse_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=tables",
+      "+test=edges",
+      "+test=nodes",
+      "+test=preset",
+      "+test=hreset",
+      "+test=resets +seed=3",
+      "+test=status"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/unimak_cse_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x16_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/unimak_cse.sdc"]},
-  "goal": {"figure": "bench_mpixels_per_s", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/unimak_cse.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_mpixels_per_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -9,7 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import unimak_cse_model as model
 from unimak_cse_model import CHANNELS, GRID, INKS, U_MAX
 
-KNOTS = 17
+KNOTS = 9
 cases_folder = None
 CASES_FOLDER = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 
@@ -171,10 +171,10 @@ def edge_tables(limit):
 
     identity = model.identity_knots(KNOTS)
     curves = [list(identity) for _ in range(INKS)]
-    curves[1][15:17] = [900, 1030]
-    curves[2][16] = 2047
-    curves[3][15:17] = [1023, 1100]
-    curves[4][15:17] = [1500, 2047]
+    curves[1][KNOTS - 2:KNOTS] = [900, 1030]
+    curves[2][KNOTS - 1] = 2047
+    curves[3][KNOTS - 2:KNOTS] = [1023, 1100]
+    curves[4][KNOTS - 2:KNOTS] = [1500, 2047]
     curves[5][0:3] = [0, 2047, 128]
     tables.knot_values = curves
     tables.limit = limit

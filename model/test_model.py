@@ -131,7 +131,7 @@ class RegisterMapTest(unittest.TestCase):
         self.assertEqual(self.regs.read(0x0004), (1, OKAY))
         self.assertEqual(self.regs.read(0x0008), (0, OKAY))
         self.assertEqual(self.regs.read(0x000C), (6138, OKAY))
-        self.assertEqual(self.regs.read(0x0400 + 0x100 * 5 + 4 * 16), (1024, OKAY))
+        self.assertEqual(self.regs.read(0x0400 + 0x100 * 5 + 4 * 8), (1024, OKAY))
         self.assertEqual(model.RegisterMap(revision=1).read(0x0000), (0x43534501, OKAY))
 
     def test_size_alignment_and_holes(self):
@@ -162,7 +162,7 @@ class RegisterMapTest(unittest.TestCase):
         self.regs.write(0x0008, 1)
         self.assertEqual(self.regs.write(0x000C, 5), (0, ERROR))
         self.assertEqual(self.regs.write(model.knot_address(0, 0), 5), (0, ERROR))
-        self.assertEqual(self.regs.read(model.knot_address(0, 1)), (64, OKAY))
+        self.assertEqual(self.regs.read(model.knot_address(0, 1)), (128, OKAY))
         self.assertEqual(self.regs.write(model.curve_address(0, 0), 5), (0, ERROR))
         self.assertEqual(self.regs.read(model.curve_address(0, 0)), (0, ERROR))
         self.assertEqual(self.regs.read(model.node_address(0, 0, 0, 0)), (0, ERROR))
@@ -214,7 +214,7 @@ class RegisterMapTest(unittest.TestCase):
         self.regs.write(0x0008, 1)
         self.regs.reset_pclk()
         self.assertEqual(self.regs.read(0x0008), (0, OKAY))
-        self.assertEqual(self.regs.read(model.knot_address(2, 3)), (192, OKAY))
+        self.assertEqual(self.regs.read(model.knot_address(2, 3)), (384, OKAY))
         self.assertEqual(self.regs.read(model.curve_address(1, 7)), (0x1234, OKAY))
 
     def test_pclk_side_in_reset(self):

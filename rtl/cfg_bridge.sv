@@ -27,10 +27,7 @@ module cfg_bridge (
   // never leaves a request half answered and no request is replayed. Payloads have no reset.
 
   // PCLK RESET SEEN FROM HCLK
-  // One stage more than the pclk half's own synchronizer, so the pclk half is always in reset
-  // before the hclk half acts on presetn.
   logic preset_synced;
-  logic preset_late;
   logic preset_seen;
 
   sync_2ff preset_synchronizer (
@@ -39,19 +36,13 @@ module cfg_bridge (
     .q   (preset_synced)
   );
 
-  always_ff @(posedge hclk) begin
-    preset_late <= preset_synced;
-  end
-
-  assign preset_seen = test_mode ? ~presetn : ~preset_late;
+  assign preset_seen = test_mode ? ~presetn : ~preset_synced;
 
   // HCLK HALF
   logic        req_level;
   logic        ack_level;
   logic        ack_sync;
   logic        launch;
-  logic        refuse;
-  logic        refused;
   logic [15:0] req_addr;
   logic        req_write;
   logic [31:0] req_wdata;
@@ -62,9 +53,8 @@ module cfg_bridge (
     .q   (ack_sync)
   );
 
-  assign bus_ready = hrst_sync_n & ~req_level & ~ack_sync & ~refused;
-  assign launch = bus_req & bus_ready & ~preset_seen;
-  assign refuse = bus_req & bus_ready & preset_seen;
+  assign bus_ready = hrst_sync_n & ~req_level & ~ack_sync;
+  assign launch = bus_req & bus_ready;
 
   // Both halves in reset, as at power-up, is the only case that clears the request level.
   always_ff @(posedge hclk) begin
@@ -74,14 +64,6 @@ module cfg_bridge (
       req_level <= 1'b0;
     end else if (launch) begin
       req_level <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge hclk) begin
-    if (!hrst_sync_n) begin
-      refused <= 1'b0;
-    end else begin
-      refused <= refuse;
     end
   end
 
@@ -96,6 +78,7 @@ module cfg_bridge (
   // PCLK HALF
   logic        req_sync;
   logic        busy;
+  logic        dropped;
   logic        serve_done;
   logic        echo;
   logic [31:0] resp_rdata;
@@ -123,8 +106,18 @@ module cfg_bridge (
     end
   end
 
+  // A request cleared by a reset of both halves while it was served completes without an
+  // acknowledge, so its answer can never be taken for the next request's.
   always_ff @(posedge pclk) begin
-    if (serve_done || echo) begin
+    if (!prst_sync_n || !busy) begin
+      dropped <= 1'b0;
+    end else if (!req_sync) begin
+      dropped <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if ((serve_done && !dropped) || echo) begin
       ack_level <= 1'b1;
     end else if (!req_sync && !busy) begin
       ack_level <= 1'b0;
@@ -145,8 +138,8 @@ module cfg_bridge (
   assign cfg_wdata = req_wdata;
 
   // RESPONSE
-  assign bus_done = (hrst_sync_n & req_level & ack_sync) | refused;
-  assign bus_rdata = refused ? '0 : resp_rdata;
-  assign bus_error = refused | resp_error;
+  assign bus_done = hrst_sync_n & req_level & ack_sync;
+  assign bus_rdata = resp_rdata;
+  assign bus_error = resp_error;
 
 endmodule

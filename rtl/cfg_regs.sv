@@ -1,6 +1,6 @@
 // Configuration registers, output curve knots and the table access port on pclk.
 module cfg_regs #(
-  parameter int KNOTS = 17
+  parameter int KNOTS = 9
 ) (
   input  logic                  pclk,
   input  logic                  prst_n,

@@ -1,6 +1,6 @@
 // Output curves, a piecewise-linear map per ink through KNOTS programmed knots.
 module out_curve #(
-  parameter int KNOTS = 17
+  parameter int KNOTS = 9
 ) (
   input  logic                   pclk,
   input  logic                   prst_n,

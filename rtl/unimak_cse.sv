@@ -1,6 +1,6 @@
 // Unimak-CSE color separation engine, six inks from one CMYK pixel per pclk cycle.
 module unimak_cse #(
-  parameter int KNOTS = 17
+  parameter int KNOTS = 9
 ) (
   input  logic        pclk,
   input  logic        presetn,
