@@ -1,4 +1,4 @@
-// Cell index and stable descending sort of the four grid fractions.
+// Cell index, fraction and stable descending rank of the four grid coordinates.
 module simplex_sort (
   input  logic             pclk,
   input  logic             prst_n,
@@ -10,7 +10,7 @@ module simplex_sort (
   input  logic             coord_eop,
   output logic             sort_valid,
   output logic [3:0][2:0]  grid_cell,
-  output logic [3:0][8:0]  fraction,
+  output logic [3:0][8:0]  channel_fraction,
   output logic [3:0][1:0]  rank,
   output logic             sort_eol,
   output logic             sort_eop
@@ -48,21 +48,9 @@ module simplex_sort (
     assign rank_next[a] = 2'(ahead[a][0]) + 2'(ahead[a][1]) + 2'(ahead[a][2]) + 2'(ahead[a][3]);
   end
 
-  // SORTED FRACTIONS
-  logic [3:0][8:0] sorted;
-
-  always_comb begin
-    sorted = '0;
-    for (int m = 0; m < 4; m++) begin
-      for (int a = 0; a < 4; a++) begin
-        if (rank_next[a] == 2'(m)) begin
-          sorted[m] = sorted[m] | part[a];
-        end
-      end
-    end
-  end
-
-  // SORTED STAGE
+  // RANKED STAGE
+  // The fractions are put in rank order in the vertex stage, which keeps the curve read, the
+  // saturation and the comparisons alone in this cycle.
   logic sort_advance;
   logic sort_clk;
 
@@ -85,7 +73,7 @@ module simplex_sort (
 
   always_ff @(posedge sort_clk) begin
     grid_cell <= grid_cell_next;
-    fraction <= sorted;
+    channel_fraction <= part;
     rank <= rank_next;
     sort_eol <= coord_eol;
     sort_eop <= coord_eop;

@@ -277,26 +277,26 @@ module unimak_cse #(
   // SORT (EDGE 3)
   logic            sort_valid;
   logic [3:0][2:0] grid_cell;
-  logic [3:0][8:0] fraction;
+  logic [3:0][8:0] channel_fraction;
   logic [3:0][1:0] rank;
   logic            sort_eol;
   logic            sort_eop;
 
   simplex_sort sort (
-    .pclk        (pclk),
-    .prst_n      (prst_n),
-    .scan_en     (scan_en),
-    .hold        (hold_west),
-    .coord_valid (coord_valid),
-    .coord       (coord),
-    .coord_eol   (coord_eol),
-    .coord_eop   (coord_eop),
-    .sort_valid  (sort_valid),
-    .grid_cell   (grid_cell),
-    .fraction    (fraction),
-    .rank        (rank),
-    .sort_eol    (sort_eol),
-    .sort_eop    (sort_eop)
+    .pclk             (pclk),
+    .prst_n           (prst_n),
+    .scan_en          (scan_en),
+    .hold             (hold_west),
+    .coord_valid      (coord_valid),
+    .coord            (coord),
+    .coord_eol        (coord_eol),
+    .coord_eop        (coord_eop),
+    .sort_valid       (sort_valid),
+    .grid_cell        (grid_cell),
+    .channel_fraction (channel_fraction),
+    .rank             (rank),
+    .sort_eol         (sort_eol),
+    .sort_eop         (sort_eop)
   );
 
   // VERTEX ADDRESSES (EDGE 4)
@@ -308,22 +308,22 @@ module unimak_cse #(
   logic            vertex_eop;
 
   vertex_addr vertices (
-    .pclk            (pclk),
-    .prst_n          (prst_n),
-    .scan_en         (scan_en),
-    .hold            (hold_west),
-    .sort_valid      (sort_valid),
-    .grid_cell       (grid_cell),
-    .fraction        (fraction),
-    .rank            (rank),
-    .sort_eol        (sort_eol),
-    .sort_eop        (sort_eop),
-    .vertex_valid    (vertex_valid),
-    .vertex_word     (vertex_word),
-    .rotation        (rotation),
-    .vertex_fraction (vertex_fraction),
-    .vertex_eol      (vertex_eol),
-    .vertex_eop      (vertex_eop)
+    .pclk             (pclk),
+    .prst_n           (prst_n),
+    .scan_en          (scan_en),
+    .hold             (hold_west),
+    .sort_valid       (sort_valid),
+    .grid_cell        (grid_cell),
+    .channel_fraction (channel_fraction),
+    .rank             (rank),
+    .sort_eol         (sort_eol),
+    .sort_eop         (sort_eop),
+    .vertex_valid     (vertex_valid),
+    .vertex_word      (vertex_word),
+    .rotation         (rotation),
+    .vertex_fraction  (vertex_fraction),
+    .vertex_eol       (vertex_eol),
+    .vertex_eop       (vertex_eop)
   );
 
   // NODE BANKS (EDGES 5 TO 7)
@@ -485,14 +485,14 @@ module unimak_cse #(
     .stage_valid   ({accept, in_valid, address_valid, coord_valid, sort_valid, vertex_valid,
                      bank_address_valid, array_valid, read_valid, slot_valid, product_valid[0],
                      lane_valid[0], limited_valid, pair_valid, linear_valid}),
-    .ink_valid     (ink_valid),
-    .ink_ready     (ink_ready),
-    .ink_data      (ink_data),
-    .ink_eol       (ink_eol),
-    .ink_eop       (ink_eop),
-    .hold_next     (hold_next),
-    .hold          (hold_east),
-    .pipe_idle     (pipe_idle)
+    .ink_valid (ink_valid),
+    .ink_ready (ink_ready),
+    .ink_data  (ink_data),
+    .ink_eol   (ink_eol),
+    .ink_eop   (ink_eop),
+    .hold_next (hold_next),
+    .hold      (hold_east),
+    .pipe_idle (pipe_idle)
   );
 
   // SCAN

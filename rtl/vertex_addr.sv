@@ -6,7 +6,7 @@ module vertex_addr (
   input  logic            hold,
   input  logic            sort_valid,
   input  logic [3:0][2:0] grid_cell,
-  input  logic [3:0][8:0] fraction,
+  input  logic [3:0][8:0] channel_fraction,
   input  logic [3:0][1:0] rank,
   input  logic            sort_eol,
   input  logic            sort_eop,
@@ -67,6 +67,20 @@ module vertex_addr (
     end
   end
 
+  // SORTED FRACTIONS
+  logic [3:0][8:0] sorted;
+
+  always_comb begin
+    sorted = '0;
+    for (int m = 0; m < 4; m++) begin
+      for (int c = 0; c < 4; c++) begin
+        if (rank[c] == 2'(m)) begin
+          sorted[m] = sorted[m] | channel_fraction[c];
+        end
+      end
+    end
+  end
+
   // VERTEX STAGE
   logic vertex_advance;
   logic vertex_clk;
@@ -91,7 +105,7 @@ module vertex_addr (
   always_ff @(posedge vertex_clk) begin
     vertex_word <= bank_word;
     rotation <= rotation_next;
-    vertex_fraction <= fraction;
+    vertex_fraction <= sorted;
     vertex_eol <= sort_eol;
     vertex_eop <= sort_eop;
   end
