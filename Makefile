@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/unimak_cse.toml
 JOBS ?= 8
 
-.PHONY: all check-model cases cases-check bench ci signoff handoff clean
+.PHONY: all check-model cases cases-check bench ci signoff handoff clean check-global-place check-global-place-fails
 
 all: handoff
 
@@ -27,9 +27,32 @@ cases-check:
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
--include flow/flow.mk
--include flow/backend.mk
--include scripts/checks.mk
+include flow/flow.mk
+include flow/backend.mk
+include scripts/checks.mk
+
+# FLOW CHECKS AT GLOBAL PLACEMENT
+FLOW_CHECK = cd build/flow && FLOW_BUILD=$(CURDIR)/build/flow PLATFORM_DIR=$(PLATFORM_DIR) openroad -threads 4 -no_init -exit
+
+check-global-place: build/flow/5_global_place.odb
+	$(FLOW_CHECK) -log logs/check_global_place.log $(CURDIR)/flow/check_global_place.tcl
+
+# A moved macro, a cell off its supply, a name that matches nothing and unconstrained outputs must all be refused
+check-global-place-fails: build/flow/5_global_place.odb
+	$(FLOW_CHECK) -log logs/check_global_place_bad_db.log $(CURDIR)/flow/check_global_place_bad.tcl
+	grep -v -e '^set ink_outputs' -e 'ink_outputs$$' constraints/unimak_cse.sdc > build/flow/bad.sdc
+	echo 'set_input_delay 1.0 -clock pclk [get_ports no_such_port]' >> build/flow/bad.sdc
+	if cd build/flow && CHECK_ODB=$(CURDIR)/build/flow/bad_global_place.odb CHECK_SDC=$(CURDIR)/build/flow/bad.sdc \
+	  FLOW_BUILD=$(CURDIR)/build/flow PLATFORM_DIR=$(PLATFORM_DIR) openroad -threads 4 -no_init -exit \
+	  -log logs/check_global_place_bad.log $(CURDIR)/flow/check_global_place.tcl; then \
+	  echo "the global placement check passed a bad database"; exit 1; \
+	else echo "the global placement check refused the bad database, as it must"; fi
+
+# CONTINUOUS INTEGRATION
+ci: check-model cases-check
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(JOBS)
+	$(MAKE) place check-global-place check-global-place-fails check-floorplan check-floorplan-fails
+	$(SIGNOFF) run $(CONFIG) --early build/flow/8_place.odb --out build/signoff/early -j $(JOBS)
 
 clean:
 	rm -rf build/*

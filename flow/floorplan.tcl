@@ -41,9 +41,11 @@ set macro_area [dict get $tied macro_area]
 # CORE OUTLINE
 # The outline is fixed from the first synthesis. Each figure below is printed again at every run so that a later netlist
 # can be compared with the one that sized the core.
-set scan_growth 0.12
-set repair_growth 0.15
-set spare_share 0.032
+# Scan flops add 15 um2 each over the synthesized flops (10% here). Placement repair added 3.5% at the first placement
+# and the clock tree and hold repair are allowed another 3.5%.
+set scan_growth 0.10
+set repair_growth 0.07
+set spare_share 0.033
 set target_utilization 0.56
 set planned_cells [expr {$cell_area * (1.0 + $scan_growth + $repair_growth + $spare_share)}]
 set derived_core [expr {($planned_cells + $macro_area) / $target_utilization}]

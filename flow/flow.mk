@@ -8,8 +8,8 @@ FLOW_THREADS ?= 8
 # CORE OUTLINE
 # Fixed at the first synthesis of the full design from its cell area. The floorplan stage prints the derivation again
 # in reports/synth_size.txt, so that a later netlist can be compared with it.
-CORE_WIDTH ?= 2115.36
-CORE_HEIGHT ?= 1323.00
+CORE_WIDTH ?= 2078.40
+CORE_HEIGHT ?= 1300.32
 
 ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/ihp-sg13g2/unimak_cse/base
 ORFS_MAKE = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \

@@ -6,14 +6,14 @@ set core [$block getCoreArea]
 
 # SPARE GROUPS
 # Group A holds a scan flop for a metal-only respin, group B the gates for decoding. The groups alternate on a staggered
-# grid whose worst distance to a group is 54.7 um. The pitch is finer than the reach needs so that the spares take
+# grid whose worst distance to a group is 58.2 um. The pitch is finer than the reach needs so that the spares take
 # about 3.3% of the logic area, and every cell still out of reach gets a group of its own.
 set group_types {
   A {sg13g2_sdfrbp_1 sg13g2_mux2_1 sg13g2_or2_1 sg13g2_inv_1}
   B {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor4_1 sg13g2_and2_1 sg13g2_a21oi_1 sg13g2_inv_1}
 }
-set pitch_x 95.0
-set pitch_y 82.0
+set pitch_x 101.0
+set pitch_y 87.0
 set reach 75.0
 
 set macro_boxes {}

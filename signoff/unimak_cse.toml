@@ -22,3 +22,42 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan replacement and chain stitching are done on the placed database"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["bridge/req_level"]
+reason = "request level of the configuration handshake, from hclk into pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bridge/ack_level"]
+reason = "acknowledge level of the configuration handshake, from pclk into hclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["output_stage/pipe_idle", "limiter/limited"]
+reason = "STATUS.IDLE and STATUS.LIMITED levels read in hclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["bridge/req_addr", "bridge/req_write", "bridge/req_wdata"]
+reason = "request payload, loaded at the launch edge and read in pclk only once the request level is synchronized"
+
+[[crossing]]
+scheme = "qualified"
+from = ["bridge/resp_rdata", "bridge/resp_error"]
+reason = "response payload, loaded with the acknowledge and read in hclk only once the acknowledge is synchronized"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn", "hresetn"]
+modes = ["func"]
+reason = "resets asserted asynchronously and released through synchronizers in their own domains"
