@@ -81,6 +81,4 @@ set status_flags [get_pins {idle_copy/stage1*/D limited_copy/stage1*/D}]
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks pclk] -to $status_flags
 set_false_path -hold -from [get_clocks pclk] -to $status_flags
 
-# The resets assert asynchronously and are released through synchronizers in their own domains
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports {presetn hresetn}]
-set_false_path -hold -from [get_ports {presetn hresetn}]
+# The resets are held high by case analysis during shift, so they start no path and need no bound here
