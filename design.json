@@ -71,7 +71,8 @@
       "+test=preset",
       "+test=hreset",
       "+test=resets +seed=3",
-      "+test=status"
+      "+test=status",
+      "+test=testmode"
     ]
   },
   "spec": "doc/spec.rst",

@@ -23,6 +23,7 @@ module ahb_master (
   realtime address_time = 0;  // edge that took the last address phase
   realtime response_time = 0; // edge that ended the last data phase
   int      wait_states = 0;
+  event    address_taken;
 
   initial begin
     hsel = 1'b0;
@@ -64,6 +65,7 @@ module ahb_master (
       end
     end while (!hreadyout);
     address_time = $realtime;
+    -> address_taken;
 
     @(negedge hclk);
     hsel = 1'($urandom_range(0, 1));

@@ -52,6 +52,7 @@ module unimak_cse_tb;
   logic        hreadyout;
   logic        hresp;
   logic [16:0] scan_out;
+  logic        test_mode = 1'b0;
 
   // One subordinate on the bus, so HREADY returns its own HREADYOUT.
   assign hready = hreadyout;
@@ -66,7 +67,7 @@ module unimak_cse_tb;
     .hsel(hsel), .haddr(haddr), .htrans(htrans), .hwrite(hwrite),
     .hsize(hsize), .hwdata(hwdata), .hready(hready),
     .hrdata(hrdata), .hreadyout(hreadyout), .hresp(hresp),
-    .scan_en(1'b0), .test_mode(1'b0),
+    .scan_en(1'b0), .test_mode(test_mode),
     .scan_in(17'h0), .scan_out(scan_out)
   );
 
@@ -288,6 +289,7 @@ module unimak_cse_tb;
   bit      measure_latency = 1'b0;
   bit      pixel_taken = 1'b0;
   bit      head_seen = 1'b0;
+  bit      taken_since_reset = 1'b0;  // a pixel was accepted after presetn last fell
   longint  pclk_cycle = 0;
   int      expected_index [$];
   longint  expected_cycle [$];
@@ -306,7 +308,12 @@ module unimak_cse_tb;
       expected_cycle.delete();
       head_seen = 1'b0;
       stream_on = 1'b0;
+      taken_since_reset = 1'b0;
     end
+
+    // presetn must leave no pixel behind, so nothing comes out before a new pixel is taken
+    if (checks_on && presetn && ink_valid && !taken_since_reset)
+      fail($sformatf("ink_valid after presetn before any new pixel was taken (ink 0x%015h)", ink_data));
 
     if (pix_valid && pix_ready) begin
       if (accepted == 0) first_accept = pclk_cycle;
@@ -316,11 +323,12 @@ module unimak_cse_tb;
       expected_cycle.push_back(pclk_cycle);
       send_next++;
       pixel_taken = 1'b1;
+      taken_since_reset = 1'b1;
     end
 
     if (checks_on && presetn && ink_valid) begin
       if (expected_index.size() == 0) begin
-        if (ink_ready) fail($sformatf("ink 0x%015h with no pixel outstanding", ink_data));
+        fail($sformatf("ink 0x%015h with no pixel outstanding", ink_data));
       end else begin
         if (!head_seen && measure_latency) begin
           if (int'(pclk_cycle - 1 - expected_cycle[0]) > latency_max) latency_max = int'(pclk_cycle - 1 - expected_cycle[0]);
@@ -335,6 +343,9 @@ module unimak_cse_tb;
       end
     end
   end
+
+  // A presetn pulse can fall between two pclk edges in test_mode
+  always @(negedge presetn) taken_since_reset = 1'b0;
 
   task automatic check_ink(input int index);
     logic [61:0] expected;
@@ -425,8 +436,9 @@ module unimak_cse_tb;
   real reset_assert_time = 0.0;
   real reset_release_time = 0.0;
 
+  // Minimum reset length of the specification: 4 pclk cycles and 4 hclk cycles, one after the other
   function automatic real reset_min();
-    return 4.0 * period_ns > 4.0 * HCLK_PERIOD ? 4.0 * period_ns : 4.0 * HCLK_PERIOD;
+    return 4.0 * period_ns + 4.0 * HCLK_PERIOD;
   endfunction
 
   task automatic reset_pulse(input bit pclk_side, input bit hclk_side, input real length);
@@ -546,7 +558,7 @@ module unimak_cse_tb;
   task automatic table_port_closed(input int node);
     write_error(ADDRESS_LIMIT, 32'h0123);
     write_error(knot_address(2, 5), 32'h0456);
-    write_error(knot_address(5, 16), 32'h0789);
+    write_error(knot_address(5, KNOTS - 1), 32'h0789);
     write_error(curve_address(1, 7), 32'hBEEF);
     read_error(curve_address(1, 7));
     write_error(node_index_address(node, 1'b0), 32'h1234_5678);
@@ -982,6 +994,38 @@ module unimak_cse_tb;
 
   int waiting_count [2] = '{0, 0};  // accesses met by presetn, by outcome OKAY and ERROR
 
+  // presetn while pix_valid is held high, so the first stages are full. It
+  // falls `cycles` pclk edges after the first pixel is taken, plus `phase` ns,
+  // and lasts the minimum length. The new pixels come from another part of the
+  // case, so a pixel left in the pipeline cannot pass for one of them.
+  task automatic preset_full_front(input bit hclk_side, input int cycles, input real phase, input int first, input int again);
+    int taken;
+
+    write_ok(ADDRESS_CTRL, 32'h0);
+    load_knots();
+    write_ok(ADDRESS_LIMIT, 32'(limit_word[0]));
+    write_ok(ADDRESS_CTRL, 32'h1);
+    gap_percent = 0;
+    ready_percent = 100;
+    taken = accepted;
+    start_traffic(first);
+    wait (accepted != taken);
+    pclk_cycles(cycles);
+    #(phase);
+    reset_pulse(1'b1, hclk_side, reset_min());
+    reset_all_traffic();
+
+    // Nothing comes out before new pixels are taken
+    pclk_cycles(30);
+    hclk_cycles(2);
+    read_expect(ADDRESS_CTRL, 32'h0);
+    read_expect(ADDRESS_STATUS, 32'h1);
+    load_knots();
+    write_ok(ADDRESS_LIMIT, 32'(limit_word[0]));
+    write_ok(ADDRESS_CTRL, 32'h1);
+    stream(again, again + 20);
+  endtask
+
   task automatic run_preset();
     int quarter;
 
@@ -1006,6 +1050,13 @@ module unimak_cse_tb;
     write_ok(ADDRESS_LIMIT, 32'(limit_word[0]));
     write_ok(ADDRESS_CTRL, 32'h1);
     stream(quarter, 2 * quarter);
+
+    // presetn with the first stages full, at offsets over the first 14 cycles
+    for (int cycles = 0; cycles < 14; cycles += 3) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        preset_full_front(1'b0, cycles, 0.4 + 2.1 * phase, 40 * phase, 700 + 30 * phase);
+      end
+    end
 
     // Access ahead of, during and after presetn, after an odd and an even count
     write_ok(ADDRESS_CTRL, 32'h0);
@@ -1046,6 +1097,37 @@ module unimak_cse_tb;
     ready_percent = 100;
     gap_percent = 0;
     stream(2 * quarter, 3 * quarter);
+  endtask
+
+  // HRESETN OVER A LAUNCHED WRITE
+  // hresetn falls `delay` ns after the hclk edge that follows the address phase
+  // of a LIMIT write. The request has been launched at that edge, and pclk has
+  // not had the two edges it needs to see it. hresetn alone never cancels a
+  // launched request, so the write must land although its transfer is abandoned.
+  task automatic hreset_over_launch(input real delay, input logic [12:0] value);
+    bit x_aborted;
+    logic [31:0] result;
+
+    // The handshake of the write ahead must be back at rest, or the launch waits
+    write_ok(ADDRESS_LIMIT, 32'h0900);
+    hclk_cycles(8);
+    fork
+      begin
+        access(ADDRESS_LIMIT, 1'b1, 32'(value));
+        x_aborted = bus.aborted;
+      end
+      begin
+        @(bus.address_taken);
+        @(posedge hclk);
+        #(delay);
+        reset_pulse(1'b0, 1'b1, reset_min());
+      end
+    join
+    if (!x_aborted) fail($sformatf("LIMIT write ended before hresetn at %0.1f ns after its launch edge", delay));
+    hclk_cycles(3);
+    read_value(ADDRESS_LIMIT, result);
+    if (result != 32'(value))
+      fail($sformatf("hresetn %0.1f ns after the launch edge cancelled the LIMIT write of 0x%04h (LIMIT 0x%04h)", delay, value, result));
   endtask
 
   // RUN: HRESETN
@@ -1094,6 +1176,9 @@ module unimak_cse_tb;
       hclk_cycles(20);
       read_expect(ADDRESS_LIMIT, 32'h0702);
     end
+
+    // hresetn just after a write is launched
+    for (int trial = 0; trial < 8; trial++) hreset_over_launch(0.3 + 0.6 * trial, 13'h0910 + 13'(trial));
 
     // Write in the very first hclk cycle after hresetn rises
     for (int phase = 0; phase < 8; phase++) begin
@@ -1214,6 +1299,13 @@ module unimak_cse_tb;
       if (kind != 1) check_knots_identity();
     end
 
+    // presetn and both resets with the first stages full
+    for (int cycles = 1; cycles < 12; cycles += 5) begin
+      preset_full_front(1'b1, cycles, 1.7 + 1.9 * cycles, 60 * cycles, 900 + 20 * cycles);
+      preset_full_front(1'b0, cycles, 8.1 - 0.7 * cycles, 30 * cycles, 1000 + 20 * cycles);
+    end
+    write_ok(ADDRESS_CTRL, 32'h0);
+
     // Reset start swept over one bridge round trip
     write_ok(ADDRESS_LIMIT, 32'h0AAA);
     round_trip = bus.response_time - bus.address_time + 2.0 * HCLK_PERIOD;
@@ -1295,6 +1387,193 @@ module unimak_cse_tb;
     expect_zero = 1'b0;
   endtask
 
+  // RUN: TEST MODE
+  // A few table entries chosen so that every pixel lands on a grid node. Each
+  // curve entry used is a whole cell or saturates at 1536, so every fraction is
+  // 0 or 256 and the ink is one node's inks after the limiter and the output
+  // curve, whatever the unloaded words hold.
+  localparam int GRID_NODES = 12;
+  localparam int GRID_LIMIT = 2600;
+
+  int         grid_node [GRID_NODES];
+  logic [7:0] grid_entry [4][7];   // curve entry giving coordinate m on channel c
+
+  function automatic int curve_out(input int ink, input int value);
+    int shift;
+    int segment;
+    int position;
+    int step;
+    int result;
+    shift = 10 - $clog2(KNOTS - 1);
+    segment = value >> shift;
+    position = value & ((1 << shift) - 1);
+    step = int'(knot_table[ink * KNOTS + segment + 1]) - int'(knot_table[ink * KNOTS + segment]);
+    result = int'(knot_table[ink * KNOTS + segment]) + ((step * position + (1 << (shift - 1))) >>> shift);
+    return result > 1023 ? 1023 : result;
+  endfunction
+
+  function automatic logic [59:0] grid_inks(input logic [63:0] node, input int limit);
+    int ink [6];
+    int order [6] = '{4, 5, 0, 1, 2, 3};
+    int total;
+    int excess;
+    int ahead;
+    int cut;
+    int original;
+    logic [59:0] result;
+    total = 0;
+    for (int e = 0; e < 6; e++) begin
+      ink[e] = int'(node[10 * e +: 10]);
+      total += ink[e];
+    end
+    excess = total > limit ? total - limit : 0;
+    ahead = 0;
+    foreach (order[n]) begin
+      original = ink[order[n]];
+      cut = excess - ahead;
+      if (cut < 0) cut = 0;
+      if (cut > original) cut = original;
+      ink[order[n]] = original - cut;
+      ahead += original;
+    end
+    for (int e = 0; e < 6; e++) result[10 * e +: 10] = 10'(curve_out(e, ink[e]));
+    return result;
+  endfunction
+
+  task automatic build_grid_case(input int pixels);
+    int coordinate [4];
+    int node;
+    bit fresh;
+
+    case_name = "testmode";
+    for (int c = 0; c < 4; c++) begin
+      for (int m = 0; m < 7; m++) begin
+        grid_entry[c][m] = 8'(36 * m + 5 * c + 2);
+        curve_table[256 * c + int'(grid_entry[c][m])] = {5'(7 * c + m), m < 6 ? 11'(256 * m) : 11'(1536 + 150 * c)};
+      end
+    end
+
+    for (int g = 0; g < GRID_NODES; g++) begin
+      do begin
+        node = $urandom_range(0, NODES - 1);
+        fresh = 1'b1;
+        for (int h = 0; h < g; h++) if (grid_node[h] == node) fresh = 1'b0;
+      end while (!fresh);
+      grid_node[g] = node;
+      node_table[node] = {$urandom, $urandom};
+    end
+    grid_node[0] = NODES - 1;
+    node_table[NODES - 1] = {4'hA, {6{10'h3FF}}};
+
+    for (int n = 0; n < 6 * KNOTS; n++) knot_table[n] = identity_knot(n % KNOTS);
+    for (int n = 0; n < KNOTS; n++) begin
+      knot_table[n] = 11'(2047 - 190 * n);
+      knot_table[4 * KNOTS + n] = 11'(300 + 170 * n);
+    end
+    limit_word[0] = 16'(GRID_LIMIT);
+
+    for (int p = 0; p < pixels; p++) begin
+      node = grid_node[$urandom_range(0, GRID_NODES - 1)];
+      coordinate = '{node / 343, (node / 49) % 7, (node / 7) % 7, node % 7};
+      pixel_table[p][35:32] = {2'b00, 2'($urandom)};
+      for (int c = 0; c < 4; c++) pixel_table[p][8 * c +: 8] = grid_entry[c][coordinate[c]];
+      ink_table[p] = {2'b00, pixel_table[p][33:32], grid_inks(node_table[node], GRID_LIMIT)};
+    end
+    pixel_count = pixels;
+  endtask
+
+  task automatic load_grid_case();
+    for (int c = 0; c < 4; c++) begin
+      for (int m = 0; m < 7; m++) write_ok(curve_address(c, grid_entry[c][m]), 32'(curve_table[256 * c + int'(grid_entry[c][m])]));
+    end
+    foreach (grid_node[g]) node_pair(grid_node[g], node_table[grid_node[g]]);
+    for (int n = 0; n < 6 * KNOTS; n++) begin
+      if (knot_table[n] != identity_knot(n % KNOTS)) write_ok(knot_address(n / KNOTS, n % KNOTS), 32'(knot_table[n]));
+    end
+    write_ok(ADDRESS_LIMIT, 32'(GRID_LIMIT));
+  endtask
+
+  // presetn shorter than one pclk cycle, with pix_valid held high. In test_mode
+  // prst_n follows the pin, so only the asynchronous clear can empty the
+  // pipeline, because no pclk edge falls inside the pulse.
+  task automatic short_preset(input int cycles, input int first);
+    int taken;
+    longint edge_count;
+
+    write_ok(ADDRESS_CTRL, 32'h1);
+    gap_percent = 0;
+    ready_percent = 100;
+    taken = accepted;
+    start_traffic(first);
+    wait (accepted != taken);
+    pclk_cycles(cycles);
+    #0.6;
+    off_edge();
+    edge_count = pclk_cycle;
+    presetn = 1'b0;
+    #1.5;
+    off_edge();
+    presetn = 1'b1;
+    if (pclk_cycle != edge_count) fail("short presetn spanned a pclk edge");
+    reset_all_traffic();
+    pclk_cycles(30);
+    read_expect(ADDRESS_CTRL, 32'h0);
+    read_expect(ADDRESS_LIMIT, 32'(LIMIT_RESET));
+    read_expect(knot_address(0, 1), 32'(identity_knot(1)));
+    read_expect(ADDRESS_STATUS, 32'h1);
+    load_grid_case();
+  endtask
+
+  task automatic run_testmode();
+    real func_period;
+
+    build_grid_case(600);
+    reset_pulse(1'b1, 1'b1, reset_min());
+    hclk_cycles(2);
+    read_expect(ADDRESS_ID, ID_CODE);
+    read_expect(ADDRESS_CTRL, 32'h0);
+    read_expect(ADDRESS_LIMIT, 32'(LIMIT_RESET));
+    load_grid_case();
+    read_expect(curve_address(3, grid_entry[3][6]), 32'(curve_table[768 + int'(grid_entry[3][6])]));
+    read_expect(node_index_address(grid_node[1], 1'b1), node_half(node_table[grid_node[1]], 1'b1));
+    read_expect(knot_address(4, 3), 32'(knot_table[4 * KNOTS + 3]));
+
+    // Pixels with back-pressure
+    write_ok(ADDRESS_CTRL, 32'h1);
+    gap_percent = 20;
+    ready_percent = 60;
+    stream(0, 300);
+    write_ok(ADDRESS_CTRL, 32'h0);
+
+    // hresetn alone just after a write is launched
+    for (int trial = 0; trial < 4; trial++) hreset_over_launch(0.3 + 1.1 * trial, 13'h0920 + 13'(trial));
+
+    // The same with pclk slower than hclk, as a tester may run it, so that the
+    // hclk half often enters reset before any pclk edge has seen the request.
+    // Each trial starts one hclk cycle later, which moves the launch over the
+    // pclk cycle.
+    func_period = period_ns;
+    period_ns = 33.3;
+    pclk_cycles(2);
+    for (int trial = 0; trial < 8; trial++) begin
+      hclk_cycles(trial);
+      hreset_over_launch(0.3 + 0.6 * trial, 13'h0930 + 13'(trial));
+    end
+    period_ns = func_period;
+    pclk_cycles(2);
+    write_ok(ADDRESS_LIMIT, 32'(GRID_LIMIT));
+
+    // presetn pulses with the first stages full
+    for (int cycles = 0; cycles < 4; cycles++) short_preset(cycles, 100 * cycles);
+    write_ok(ADDRESS_CTRL, 32'h0);
+    preset_full_front(1'b0, 2, 3.3, 0, 400);
+
+    // Pixels again
+    gap_percent = 10;
+    ready_percent = 80;
+    stream(300, 600);
+  endtask
+
   // WATCHDOG
   initial begin
     #(WATCHDOG_NS);
@@ -1310,6 +1589,7 @@ module unimak_cse_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    test_mode = test_name == "testmode";
     $display("test %s, pclk period %0.3f ns", test_name, period_ns);
 
     // The reset synchronizers first run released for a few edges, so the
@@ -1336,6 +1616,7 @@ module unimak_cse_tb;
       "hreset": run_hreset();
       "resets": run_resets();
       "status": run_status();
+      "testmode": run_testmode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     hclk_cycles(4);

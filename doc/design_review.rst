@@ -1,0 +1,225 @@
+=============
+Design review
+=============
+
+Before any design work the plan was reviewed by reviewers who had no part in
+it and who were given only the requirements and the plan. The review worked
+concrete cases through the plan step by step, covering ordinary operation,
+limits, errors and mode changes, and the area, pin, timing, clock and power
+budgets. Only faults shown by a failing case were reported. A second review
+worked the resets, the node writes and the LIMITED flag in the same way. The
+plan was then fixed as below, and *Unimak-CSE specification* and *Unimak-CSE
+interface* describe the fixed design.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run that covers it
+   * - 1
+     - The output buffer popped on a registered copy of ink_ready. With
+       ink_ready 1, 1, 0, 1, 1 the head pixel is popped while ready is low and
+       lost, and the next pixel is delivered twice.
+     - high
+     - Pop on ink_valid and the live ink_ready. hold stays registered,
+       computed from the next entry count, and its west copy is registered
+       from the same logic.
+     - ``test=backpressure`` with seeds 1 and 2 (ink_ready random in every
+       cycle and long stalls, every pixel checked once and in order)
+   * - 2
+     - Knots at a stride of 0x80 per ink overlap at 33 knots, where knot 32
+       of cyan is knot 0 of magenta.
+     - medium
+     - Stride 0x100 per ink, room for 64 knots.
+     - ``test=tables`` at the built 9 knots (every knot of every ink written
+       and read back with distinct values, knot 9 and above refused), and the
+       reference model's test of the map at 9, 17 and 33 knots
+   * - 3
+     - Knots of 10 bits cannot hold the identity, since the last knot would
+       be 1024. Input 1023 then gives 1022, and a curve ending at 900 and 1023
+       never prints 1023.
+     - medium
+     - Knots of 11 bits, output saturated at 1023, reset knots
+       K[n] = 1024 n / (KNOTS - 1), which is the exact identity.
+     - ``test=edges`` (identity curve over all 1024 codes, a last knot above
+       1023 reaching 1023, saturation)
+   * - 4
+     - presetn alone cleared only the pclk half of the bridge. After an odd
+       number of accesses the hclk request toggle stays 1, and after release
+       the pclk half replays the last write, setting ENABLE with no access.
+     - high
+     - A four-phase level handshake replaces the plan's reset of each half by
+       both resets, and the toggle handshake with an echo that followed it.
+       The request level falls only after its acknowledge has risen. While
+       prst_sync_n is low the pclk half echoes a pending request with ERROR.
+       The request level is cleared only when both halves are in reset, so
+       neither reset alone can replay or drop a request.
+     - ``test=preset`` (after an odd and an even number of accesses, with an
+       address phase in each cycle of the reset window), ``test=resets`` and
+       ``test=nodes`` (presetn between the halves of a node write)
+   * - 5
+     - A reset 0.2 ns after the edge that writes a node moves the SRAM
+       address flops (reset to Q 0.4 to 0.6 ns) inside the macro's address
+       hold window (up to 0.85 ns), so the write can land on another word.
+     - medium
+     - Flops on SRAM address, data and enable pins have no asynchronous
+       reset, and the synchronized reset forces MEN and WEN low at an edge.
+       Only the word being written when presetn arrives is undefined.
+     - ``test=preset`` and ``test=resets`` (reset in mid table load, every
+       other word read back unchanged), and a structure check of the
+       synthesized netlist that no SRAM input is driven by an asynchronously
+       reset flop
+   * - 6
+     - Spare groups of 145 um2 on a 100 um grid need 156 to 183 groups, 4.5
+       to 5.3% of cell area. At 3.5% the pitch gives 80 um to the nearest
+       group, so 3% and 75 um cannot both hold.
+     - high
+     - Two alternating group types of about 102 and 49 um2 on a staggered
+       grid, with enough NOR4, NAND2 and AND2 in the east region for A1. The
+       plan's grid of 130 by 112 um gave about 3.1% of the planned cells. The
+       built design is larger (finding iii), so the grid is 95 by 82 um, at
+       most 54.7 um from a group.
+     - ``scripts/check_spares`` (area share 3.0 to 3.5% and largest distance
+       75 um on the placed and the final database, A1 gates mapped to groups
+       within reach)
+   * - 7
+     - Bank 4, stood on end at the west end of the band, covered x = 401 to
+       592 um of the west banks' pin edges (85 pins, bits 0 to 16), leaving
+       their registers under a blockage.
+     - high
+     - Rows flush west, bank 4 in the band's east half under bank 1, not
+       rotated, blocking no pin edge. The output side and AHB go to a
+       macro-free east region.
+     - ``scripts/check_floorplan`` (every bank's pin edge faces an open
+       channel of at least 300 um), global-route congestion in ``runs/``
+       with no overflow at the pin strips
+   * - 8
+     - Bank 4 rotated turns its Metal4 supply stripes parallel to the Metal5
+       straps, so its supply pins do not reach the grid.
+     - medium
+     - Removed by the fix of finding 7. No bank is rotated, and the Metal5
+       straps cross every SRAM's Metal4 stripes.
+     - sign-off macro and grid checks, and static IR drop at each SRAM's
+       supply pins, recorded in ``runs/``
+   * - 9
+     - The A1 spare-gate path (NOR4, NAND2, AND2 over 100 to 150 um of wire)
+       adds 1.2 to 1.8 ns at the slow corner, more than the 1.0 ns left on
+       the interpolation stage.
+     - medium
+     - The zeroing goes between the linear register and the output buffer, a
+       plain transfer in A0 that keeps at least 2.5 ns of setup slack.
+     - A0 timing reports of those endpoints at the slow corner and A1
+       sign-off timing, in ``runs/``
+   * - 10
+     - The locked ceiling of 66,000 cells lets 99,000 synthesized cells
+       pass, and no limit binds utilization or aspect.
+     - low
+     - None. The ceiling is twice the estimate because synthesis settings
+       alone move the count by half. The planned size is held by the cell
+       count and KNOTS, and utilization and aspect are measured by the
+       floorplan check, since sign-off counts the bounding box.
+     - cell count at first synthesis and at freeze in ``runs/``, and
+       ``scripts/check_floorplan`` and ``scripts/check_utilization`` on
+       utilization (56%) and aspect (near 1.6:1)
+   * - 11
+     - In the plan's bridge, each reset also cleared the other domain's half
+       asynchronously. hresetn alone then changed the pclk half's request
+       signals while a curve or node write was in progress, so the write
+       could hit the wrong word.
+     - high
+     - The four-phase handshake of finding 4. Levels, synchronizers and
+       payloads have no asynchronous reset, every launch and serve decision is
+       taken at an edge from each domain's synchronized reset, and no level is
+       cleared by one reset alone. hresetn alone abandons the AHB transfer,
+       but a request already launched is served in pclk with its stable
+       payload.
+     - ``test=hreset`` (hresetn alone in mid table load, then read-back),
+       ``test=resets`` (each reset at its minimum length, alone and together,
+       from a random start and in each cycle of a transfer between the
+       clocks) and ``test=testmode`` (hresetn just after a launch, with the
+       synchronizers bypassed and with pclk slower than hclk)
+   * - 12
+     - An AHB transfer in the first hclk cycle after hresetn rises, while the
+       internal reset is still low, was dropped and answered OKAY.
+     - high
+     - Address-phase capture flops without reset, loaded at every edge with
+       hready high. A transfer captured while the domain is in reset is held
+       with wait states and served once it is out of reset.
+     - ``test=hreset`` (an access in each of the first hclk cycles after
+       hresetn rises) and ``test=resets``
+   * - 13
+     - A high-word node write committed whatever low word was staged, so
+       after an interrupted or failed sequence node B was written with node
+       A's low word.
+     - medium
+     - The staging register keeps the node address and a valid bit. A
+       high-word write commits only on a valid match, and otherwise ends
+       with ERROR and changes nothing. The valid bit clears on a commit, on
+       presetn and on a failed low-word write.
+     - ``test=nodes`` (every sequence of the node write cases in *Unimak-CSE
+       interface*)
+   * - 14
+     - LIMITED could miss a reduced pixel when a clear fell in the same cycle
+       as the hit, and could record a pixel that never existed from a stale
+       excess in a held or empty limiter stage.
+     - medium
+     - limit_hit counts a valid pixel with E above 0 once, at the edge where
+       the limiter's input stage advances, and in A1 a set wins over a clear.
+       The net is kept by name in A0.
+     - ``test=status`` (a clear in the same cycle as a hit, hits during
+       stalls, empty stages with a stale excess) and A1 sign-off
+
+The following faults came up while the design was built. They are kept in the
+same form.
+
+.. list-table:: Found while building
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run that covers it
+   * - i
+     - A four-state simulation never settled after reset. The bridge's
+       request and acknowledge toggles had no reset, so they stayed unknown
+       after both resets, and so did the control outputs that follow them.
+     - high
+     - The four-phase handshake of finding 4, whose request level is cleared
+       when both halves are in reset, so every level becomes known.
+     - ``scripts/fourstate_reset.py`` (four-state simulation of the netlist,
+       no control output unknown after reset)
+   * - ii
+     - The curve read and the sort shared one cycle. Placement gave a setup
+       WNS of -0.100 ns at the sort registers.
+     - medium
+     - The sort stage registers the cell index, the unsorted fractions and
+       their ranks, and the multiplexer that puts the fractions in rank order
+       moved to the vertex stage. The latency stays at 14 cycles.
+     - placed timing report in ``runs/``
+   * - iii
+     - At 9 knots the design is 23% over the planned cell count (40,680
+       against 33,000 cells), so the core cannot be the plan's
+       1,970 x 1,230 um at 56%.
+     - medium
+     - None. The outline is derived from the synthesis, 2,115.36 x
+       1,323.00 um, as *Unimak-CSE specification*, section Floorplan and
+       clocking, shows. The spare grid was made finer to keep the spare share.
+     - cell count and outline in ``runs/``, and ``scripts/check_utilization``
+       (56% and near 1.6:1 on the placed database)
+
+The review also recomputed the following and found no fault: the node word map
+(one-to-one, highest word 489, which ``model/check_node_map.py`` checks), the
+bank rotation, the interpolation range, the limiter order and totals at LIMIT
+= 0 and with all inks at 1023, the two-entry buffer with a registered hold,
+A_DOUT held while MEN is low, the latency of 14 of 16 cycles, 115 against 108
+Mpixel/s (which ``test=workload`` measures), the area sum at 1,970 x 1,230 um
+for the planned cell count (superseded by finding iii),
+the bank and curve read budgets, the pin counts per edge, the 8.0 ns crossing
+bound and the clock names, modes, uncertainties and port budgets of the
+limits.

@@ -1,0 +1,1088 @@
+========================
+Unimak-CSE specification
+========================
+
+Function
+========
+
+Unimak-CSE converts one CMYK pixel per pclk cycle into six linearized inks
+(cyan, magenta, yellow, black, orange and green) for one two-inch head segment
+of the press. The ASIC carries four such engines, one per segment. Each pixel
+goes through four steps.
+
+- An input curve per channel maps the 8-bit value to a grid coordinate.
+- A four-dimensional simplex interpolation over a grid of 7 nodes per axis
+  gives six inks. The four fractions are sorted, the five vertices of the
+  enclosing simplex are read from five node banks, and six ink lanes form the
+  weighted sums.
+- A total-ink limiter removes any excess over LIMIT from orange, green, cyan,
+  magenta, yellow and black, in that order.
+- A piecewise-linear output curve per ink linearizes the result for the
+  halftoner.
+
+The curves, nodes, knots and LIMIT are loaded over an AHB-Lite port on hclk.
+Everything seen at the ports and registers is specified in *Unimak-CSE
+interface*. The block is hardened flat on IHP SG13G2 as one level,
+``unimak_cse``, and is delivered in two steppings, A0 and a metal-only A1.
+
+The knot count is the parameter ``KNOTS``, and ``KNOTS - 1`` must be a power
+of two, so 9, 17 and 33 are the accepted values. The design is built with 9
+knots, the RTL default. Trial synthesis in ORFS of the RTL as of the first
+synthesis gave, without synthesis buffers, 40,748 cells at 9 knots, 43,804 at
+17 and 49,628 at 33. Nine knots come nearest to the planned 33,000 cells,
+although even they exceed it by 23% (section Floorplan and clocking). Each
+knot adds or removes 66 flops (six inks of 11 bits) with their clock gates,
+read and select logic, about 370 cells in those runs. Throughput and latency
+do not depend on ``KNOTS``. The formulas below are general, and the figures
+are those of the built design at 9 knots.
+
+Pipeline
+========
+
+Every stage moves one pixel per cycle and advances whenever hold is low. Each
+stage register is clocked through a ``clock_gate`` whose enable is the stage's
+advance, which may include its valid bit. The line and page markers (eol, eop)
+travel with their pixel through every stage.
+
+.. list-table:: Pipeline stages
+   :header-rows: 1
+   :widths: 6 28 16 50
+
+   * - Edge
+     - Register
+     - Unit
+     - Contents
+   * - 0
+     - input
+     - ``pix_in``
+     - four u8 channels, eol, eop
+   * - 1
+     - curve SRAM address
+     - ``in_curve``
+     - four reads of 256x16
+   * - 2
+     - coordinate
+     - ``in_curve``
+     - 4 x UQ3.8 from SRAM bits 10:0
+   * - 3
+     - ranked
+     - ``simplex_sort``
+     - cell index 4 x u3, fractions in channel order 4 x UQ1.8, ranks 4 x u2
+   * - 4
+     - vertex
+     - ``vertex_addr``
+     - a 9-bit word address per bank, rotation s0, fractions in rank order
+       4 x UQ1.8
+   * - 5
+     - bank address, at each bank's pins
+     - ``node_banks``
+     - transport stage
+   * - 6
+     - bank SRAM address
+     - ``node_banks``
+     - five reads of 512x64
+   * - 7
+     - bank read data, at each bank's pins
+     - ``node_banks``
+     - 5 x 60 bits
+   * - 8
+     - slot
+     - ``return_xbar``
+     - vertex slots 0 to 4, 60 bits each
+   * - 9
+     - product
+     - ``ink_lane`` x 6
+     - 24 products s21, six base values
+   * - 10
+     - sum
+     - ``ink_lane`` x 6
+     - 6 x u10, rounded
+   * - 11
+     - limited
+     - ``ink_limiter``
+     - 6 x u10
+   * - 12
+     - knot pair
+     - ``out_curve``
+     - per ink two knots and a position
+   * - 13
+     - linear
+     - ``out_curve``
+     - 6 x u10
+   * - 14
+     - output buffer head
+     - ``ink_out``
+     - ink_data, ink_eol, ink_eop
+
+At the SRAM stages the macro's own input latch is the register. At edge 1 each
+curve SRAM samples its address, which is the pixel channel itself, and edge 2
+registers bits 10:0 of its output. Edge 5 loads the address registers that sit
+at each bank's pins, the bank samples them at edge 6, and edge 7 registers the
+60 ink bits of each read at the pins.
+
+Edge 3 registers the four fractions unsorted, beside their ranks. The curve
+read, the saturation and the six comparisons fill that cycle, and the
+multiplexer that puts the fractions in rank order would not fit in it as well,
+so it sits in the vertex stage, in parallel with the node map. The ranks also
+select the vertices directly, so the order is never registered separately.
+
+A pixel accepted at edge 0 enters a new register at each of the edges 1 to 14
+and drives ink_valid and ink_data after edge 14. The latency without
+back-pressure is therefore 14 cycles, and with ink_ready high the halftoner
+takes the pixel at edge 15. Both counts are within the specification's 16
+cycles, which size the upstream line buffer. The two spare cycles are the
+reserve for timing fixes. The A1 zeroing sits between edges 13 and 14 and adds
+no stage.
+
+The remaining units are ``ahb_slave`` (hclk), ``cfg_bridge`` (both clocks) and
+``cfg_regs`` (pclk), with the wrappers ``sram_256x16`` and ``sram_512x64``
+around RM_IHPSG13_1P_256x16_c2_bm_bist and RM_IHPSG13_1P_512x64_c2_bm_bist
+(A_BM all ones, A_DLY at 1, BIST pins at 0), ``clock_gate``
+(sg13g2_slgcp_1), ``sync_2ff``, ``reset_sync`` and ``rev_tie``. There is one
+module per file.
+
+Arithmetic
+==========
+
+Every step is bit exact, and the reference model and the RTL must agree on
+every pixel. We write an unsigned fixed-point word as UQm.n, with m integer
+bits and n fraction bits, m + n bits in all, as in "DSP Tech Brief :
+Introduction To The Q Format Number System". Integer words are uN (unsigned)
+and sN (two's complement, the sign bit counted in N). "Q Number Format"
+(section Core Idea) notes that Q labels differ on whether the sign bit is
+counted and that a label fixes neither rounding nor overflow handling, so the
+table below gives the width, signedness, fraction bits, rounding and
+saturation of every word.
+
+Input curve
+  A curve entry is 16 bits. Bits 10:0 are the grid coordinate u (UQ3.8), and
+  bits 15:11 are stored and read back but ignored by the pipeline. We form
+  u' = min(u, 1536), cell = min(u' >> 8, 5) and f = u' - 256 x cell. The
+  coordinate 1536 (6.0) is therefore cell 5 with f = 256 (1.0), and the top
+  node is reached exactly.
+
+Simplex
+  The four fractions are sorted descending into g0 >= g1 >= g2 >= g3, and
+  equal fractions keep the channel order C, M, Y, K. The sort is done by
+  ranks. The rank of channel a counts the channels b ahead of it, which are
+  those with f_b > f_a and those before a in C, M, Y, K with f_b >= f_a. The
+  ranks are a permutation of 0 to 3, and g_m is the fraction of the channel of
+  rank m. With ch_m that channel, vertex v0 is the cell corner (i, j, k, l)
+  and v(m+1) = v(m) plus the unit vector of ch_m, so vertex m adds one to
+  every coordinate whose channel has a rank below m. Vertex coordinates lie in
+  0 to 6.
+
+Ink lane
+  With c_m the ink of vertex m, each lane forms
+  sum = 256 c0 + g0 (c1 - c0) + g1 (c2 - c1) + g2 (c3 - c2) + g3 (c4 - c3)
+  and out = (sum + 128) >> 8, which rounds half up. The weights
+  256 - g0, g0 - g1, g1 - g2, g2 - g3 and g3 are non-negative and sum to 256,
+  so the sum lies in 0 to 261,888 and the result in 0 to 1023 without
+  saturation. Any partial sum of the five terms lies in -523,776 to 785,664,
+  so an adder tree of s21 is safe in any order.
+
+Limiter
+  T is the sum of the six inks and E = max(0, T - LIMIT). In the order O, G,
+  C, M, Y, K, P_k is the sum of the original inks ahead of ink k, and ink k
+  becomes ink_k - clamp(E - P_k, 0, ink_k). Because E <= T, the amounts
+  removed add up to exactly E, and a pixel is changed if and only if E > 0.
+  The reset value 6138 (6 x 1023) gives E = 0 for every pixel.
+
+Output curve
+  Each ink has ``KNOTS`` knots K[0] to K[KNOTS-1]. With
+  SHIFT = 10 - log2(KNOTS - 1) we form s = v >> SHIFT,
+  t = v & (2^SHIFT - 1), d = K[s+1] - K[s] and
+  out = min(K[s] + ((d t + 2^(SHIFT-1)) >>> SHIFT), 1023). At 9 knots SHIFT
+  is 7, so s = v >> 7 (0 to 7), t = v & 127 and
+  out = min(K[s] + ((d t + 64) >>> 7), 1023). The arithmetic shift floors, so
+  ties round up for both signs of d. The last knot stands at input 1024,
+  which no u10 value reaches, so it needs 11 bits. The reset knots
+  K[n] = 1024 n / (KNOTS - 1), which is 128 n at 9 knots, are then the exact
+  identity, and a curve whose last knot is above 1023 still reaches 1023 at
+  full input.
+
+.. list-table:: Words of the datapath
+   :header-rows: 1
+   :widths: 24 10 14 22 30
+
+   * - Word
+     - Type
+     - Fraction bits
+     - Range
+     - Rounding and saturation
+   * - pixel channel
+     - u8
+     - 0
+     - 0 to 255
+     - none
+   * - curve entry
+     - 16 bits
+     - bits 10:0 as u
+     - any
+     - none, bits 15:11 ignored
+   * - coordinate u
+     - UQ3.8
+     - 8
+     - 0 to 2047
+     - saturated at 1536
+   * - cell index
+     - u3
+     - 0
+     - 0 to 5
+     - min(u' >> 8, 5)
+   * - fraction f, g0 to g3
+     - UQ1.8 (9 bits)
+     - 8
+     - 0 to 256
+     - exact
+   * - rank
+     - u2
+     - 0
+     - 0 to 3
+     - a permutation over the four channels
+   * - vertex coordinate
+     - u3
+     - 0
+     - 0 to 6
+     - exact
+   * - coordinate sum s0
+     - u5
+     - 0
+     - 0 to 20
+     - exact
+   * - bank
+     - u3
+     - 0
+     - 0 to 4
+     - coordinate sum mod 5
+   * - word address
+     - u9
+     - 0
+     - 0 to 489
+     - exact
+   * - node ink c_m
+     - u10
+     - 0
+     - 0 to 1023
+     - none
+   * - difference c(m+1) - c(m)
+     - s11
+     - 0
+     - -1023 to 1023
+     - exact
+   * - product g_m (c(m+1) - c(m))
+     - s21
+     - 8
+     - -261,888 to 261,888
+     - exact
+   * - base 256 c0
+     - u18
+     - 8
+     - 0 to 261,888
+     - exact
+   * - lane sum
+     - s21
+     - 8
+     - 0 to 261,888 (partial sums -523,776 to 785,664)
+     - exact
+   * - lane result
+     - u10
+     - 0
+     - 0 to 1023
+     - (sum + 128) >> 8, half up, no saturation needed
+   * - total T
+     - u13
+     - 0
+     - 0 to 6138
+     - exact
+   * - LIMIT
+     - u13
+     - 0
+     - 0 to 8191, reset 6138
+     - none
+   * - excess E
+     - u13
+     - 0
+     - 0 to 6138
+     - max(0, T - LIMIT)
+   * - P_k
+     - u13
+     - 0
+     - 0 to 5115
+     - exact
+   * - E - P_k
+     - s14
+     - 0
+     - -5115 to 6138
+     - clamped to 0 to ink_k
+   * - limited ink
+     - u10
+     - 0
+     - 0 to 1023
+     - exact
+   * - knot K[n]
+     - u11
+     - 0
+     - 0 to 2047, reset 1024 n / (KNOTS - 1), 128 n at 9 knots
+     - none
+   * - segment s
+     - u3 at 9 knots
+     - 0
+     - 0 to KNOTS - 2, 0 to 7 at 9 knots
+     - v >> SHIFT
+   * - position t
+     - UQ0.7 at 9 knots
+     - SHIFT
+     - 0 to 2^SHIFT - 1, 0 to 127 at 9 knots
+     - v & (2^SHIFT - 1)
+   * - knot difference d
+     - s12
+     - 0
+     - -2047 to 2047
+     - exact
+   * - product d t
+     - s19 at 9 knots
+     - SHIFT
+     - -259,969 to 259,969 at 9 knots
+     - exact
+   * - interpolated value
+     - u11
+     - 0
+     - between K[s] and K[s+1]
+     - (d t + 2^(SHIFT-1)) >>> SHIFT, half up
+   * - output ink
+     - u10
+     - 0
+     - 0 to 1023
+     - saturated at 1023
+   * - A1 output ink
+     - u10
+     - 0
+     - 0, or 4 to 1023
+     - values under 4 become 0
+
+The packing of ink_data, pix_data and the node words is given in *Unimak-CSE
+interface*. A node word carries the six inks in bits 59:0 in the same order
+as ink_data, and bits 63:60 are stored as written.
+
+Node banks and word map
+=======================
+
+The five node banks are 512x64 SRAMs. Node (i, j, k, l) lives in bank
+(i + j + k + l) mod 5. The vertices of a simplex differ by one unit vector at
+each step, so their coordinate sums are s0, s0 + 1, s0 + 2, s0 + 3 and
+s0 + 4. Five consecutive integers have five different residues modulo 5, so
+the five vertices always fall into five different banks and every bank is read
+exactly once per pixel. Vertex m is in bank (s0 + m) mod 5, and the return
+crossbar rotates the five bank outputs by s0 mod 5 into vertex slots 0 to 4.
+
+Within a bank, with c = (j + k + l) mod 5 and d = (c - j) mod 5, which equals
+(k + l) mod 5, the word is
+
+  word = 70 i + TA[j][c] + TB[k][d] + (l >= 5)
+
+TA[j][c] counts the nodes (j', k', l') with j' < j and residue
+(j' + k' + l') mod 5 = c, so it skips the earlier j planes of the i layer.
+TB[k][d] counts the pairs (k', l') with k' < k and (k' + l') mod 5 = d, so it
+skips the earlier rows of the plane. A row of seven l values holds one or two
+nodes of one residue (l and l + 5), and the term (l >= 5) separates them. An i
+layer of 343 nodes holds at most 70 nodes of one residue, hence the stride 70.
+The highest word is 6 x 70 + 69 = 489, and the banks hold 478 to 483 nodes
+each. The map is one-to-one within every bank, which
+``model/check_node_map.py`` checks. ``node_map`` is one module, used by
+``vertex_addr`` and by the table port alike.
+
+.. list-table:: TA[j][c]
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - j
+     - c = 0
+     - c = 1
+     - c = 2
+     - c = 3
+     - c = 4
+   * - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - 1
+     - 10
+     - 11
+     - 10
+     - 9
+     - 9
+   * - 2
+     - 19
+     - 21
+     - 21
+     - 19
+     - 18
+   * - 3
+     - 28
+     - 30
+     - 31
+     - 30
+     - 28
+   * - 4
+     - 38
+     - 39
+     - 40
+     - 40
+     - 39
+   * - 5
+     - 49
+     - 49
+     - 49
+     - 49
+     - 49
+   * - 6
+     - 59
+     - 60
+     - 59
+     - 58
+     - 58
+
+.. list-table:: TB[k][d]
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - k
+     - d = 0
+     - d = 1
+     - d = 2
+     - d = 3
+     - d = 4
+   * - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - 1
+     - 2
+     - 2
+     - 1
+     - 1
+     - 1
+   * - 2
+     - 3
+     - 4
+     - 3
+     - 2
+     - 2
+   * - 3
+     - 4
+     - 5
+     - 5
+     - 4
+     - 3
+   * - 4
+     - 5
+     - 6
+     - 6
+     - 6
+     - 5
+   * - 5
+     - 7
+     - 7
+     - 7
+     - 7
+     - 7
+   * - 6
+     - 9
+     - 9
+     - 8
+     - 8
+     - 8
+
+Flow control
+============
+
+A two-entry output buffer in ``ink_out`` at the east edge drives ink_valid,
+ink_data, ink_eol and ink_eop from flops. It pops on ink_valid and the live
+ink_ready, as the valid/ready protocol needs. A copy of ink_ready taken
+through a register would pop the head while ready is low.
+
+One registered signal, hold, stops every stage, every clock gate of the
+pipeline and the SRAM read enables (MEN and REN low) together. Its next value
+is 1 when the buffer will hold two entries after the edge, computed from the
+buffer's next entry count (count plus push minus pop). Because hold is
+registered, it stops the pipeline one edge after ink_ready falls, and the
+pixel pushed at the edge where ink_ready is first seen low needs the second
+entry. That is why the buffer has two. With ink_ready high every push
+meets a pop, the buffer holds at most one entry, hold stays low and the engine
+accepts a pixel every cycle.
+
+Hold drives loads across the whole die, so it is built as several flops
+registered from the same next-state logic. One copy sits at the buffer,
+one near ``pix_in`` at the west edge and further copies next to the SRAM
+enable flops. The copies carry a keep attribute so that synthesis does not
+merge them, and they agree in every cycle because they load the same value
+at the same edge and share the same reset. A held SRAM keeps A_DOUT, so a
+held pixel is never read twice.
+
+pix_ready is itself a flop. Its next value is the inverse of hold's next
+value, ANDed with the next value of ENABLE and with the pclk domain being out
+of reset, so it falls at the same edge as hold rises or ENABLE clears. A pixel
+is accepted at an edge where pix_valid and pix_ready are both high. Clearing
+ENABLE stops acceptance only, and the pixels inside drain normally. The
+pipeline is idle (``pipe_idle``) when no stage, the input register or the
+output buffer holds a valid pixel.
+
+At one pixel per cycle the throughput is 1 / 8.70 ns = 114.9 Mpixel/s. One
+segment needs 2 inches at 1,200 dpi, 2,400 pixels a line, at 45,000 lines per
+second, which is 108.0 Mpixel/s. The engine reaches 114.9 M / 2,400 = 47,893
+lines per second, 6.4% above the need, while the halftoner keeps ink_ready
+high. The bench run ``test=workload`` measures both figures.
+
+Configuration path
+==================
+
+``ahb_slave`` runs on hclk and answers ID and STATUS reads itself. Every
+other access crosses to pclk through ``cfg_bridge`` and is served by
+``cfg_regs``. Only one request is outstanding at a time.
+
+The bridge is a four-phase handshake on two levels. The hclk half drives the
+request level req_level, and the pclk half drives the acknowledge level
+ack_level. Each level reaches the other domain through a two-flop
+synchronizer, as req_sync in pclk and ack_sync in hclk. An access goes
+through four steps.
+
+#. Launch. The hclk half launches only while hrst_sync_n is high and both
+   req_level and ack_sync are low. At the launch edge it loads the request
+   payload (address, write flag, write data) and raises req_level. The launch
+   comes one hclk edge after the address phase at the earliest, for reads and
+   writes alike, because the write data arrives in the data phase.
+#. Serve. When req_sync is high, ack_level is low, no service is in progress
+   and prst_sync_n is high, the pclk half passes the request to ``cfg_regs``
+   as a one-cycle cfg_req. When cfg_done arrives, it writes the response
+   payload (read data and error flag) and raises ack_level at the same edge.
+#. Answer. When ack_sync is high while req_level is high, the hclk half hands
+   the response to ``ahb_slave``, which ends the transfer, and lowers
+   req_level at the same edge.
+#. Return. ack_level falls once req_sync is low and no service is in
+   progress. The next launch waits until ack_sync is low again.
+
+The request level therefore falls only after its acknowledge has risen, and
+the acknowledge rises only for a request. Each payload is loaded at the edge
+where its own level rises and stays unchanged until the other side has
+answered, so the payloads carry no reset. The synchronizers carry no reset
+either.
+
+Two rules cover the resets. While prst_sync_n is low, the pclk half answers a
+pending request at once with the error flag set and read data 0, and nothing
+else changes. We call this the echo. The request level is cleared only when
+both halves are in reset, which means hrst_sync_n low and presetn seen low
+from hclk through a two-flop synchronizer of its own. That is the case at
+power-up. A request whose level is cleared this way while the pclk half is
+serving it completes without an acknowledge, so its answer can never be taken
+for the next request's. In test_mode the hclk copy of presetn is bypassed.
+
+These rules make the handshake settle after reset in a four-state simulation,
+where the levels start unknown and only the clear of both halves makes them
+known. A reset of one domain alone never clears a level, so the handshake in
+flight completes and no request is replayed or lost. Every launch and serve
+decision is taken at a clock edge from synchronously timed signals.
+
+``cfg_regs`` copies the request into pclk flops at cfg_req, so no path from
+the hclk payload reaches its decoders. It holds CTRL, LIMIT, the knots and the
+node staging register, and drives the table port. A table request (tbl_req)
+is issued only while ENABLE is 0 and the pipeline is idle. ENABLE and the
+pipeline valids are cleared asynchronously by prst_n, so this condition
+reaches the decision through a two-flop synchronizer, and a reset near a clock
+edge cannot start a table access. The table port and the pipeline therefore
+never use an SRAM in the same cycle. The datapath answers with tbl_done after
+a fixed latency of its choosing. Writes to LIMIT and the knots obey the same
+rule, because a change in the middle of a page would give inconsistent
+pixels. The rules seen at the bus are given in *Unimak-CSE interface*,
+section Accesses while pixels flow.
+
+Clocks
+======
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period in func
+     - Period in shift
+     - Setup uncertainty
+     - Hold uncertainty
+     - Loads at 9 knots
+   * - pclk
+     - 8.70 ns
+     - 40 ns
+     - 0.26 ns
+     - 50 ps
+     - 3,472 flops, 111 clock gates, nine SRAM clock pins, and the spare
+       flops
+   * - hclk
+     - 10.0 ns
+     - 40 ns
+     - 0.30 ns
+     - 50 ps
+     - 123 flops
+
+The flop counts come from the synthesis and scan chain report of the flow run
+at 9 knots (3,595 flops in all, 123 of them on the hclk chain). There is one
+clock gate for each knot word (54) and for CTRL and LIMIT, four in the request,
+staging, table and response logic of ``cfg_regs``, and 51 on the pipeline
+stages and the SRAM pin and table registers. The early estimate of 25 to 60
+gates assumed no gate per configuration word.
+
+The two clocks are asynchronous. The SRAM clock pins are balanced with their
+address and read registers. Setup and hold are met at the slow corner
+(1.08 V, 125 C) with OCV, and hold is also met at the fast corner.
+
+The crossings are the request and acknowledge levels, the hclk copy of
+presetn in the bridge, and STATUS.IDLE and STATUS.LIMITED, all into two-flop
+synchronizers, the request and response payloads (qualified by the levels)
+and the two resets (reset schemes below). Each is held by a set_max_delay of
+at most 8.0 ns. A payload is read no earlier than the second destination edge
+after its level reaches the first synchronizer stage. The bound is below the
+shorter period less its uncertainty (8.70 - 0.26 = 8.44 ns), so a payload
+that meets it has settled before any destination edge can use it.
+
+Resets
+======
+
+Both reset pins, presetn and hresetn, are active low and asynchronous at the
+pins. Each domain makes two internal resets from its own pin, and the bridge
+keeps a third copy of presetn in hclk.
+
+.. list-table:: Internal resets
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Signal
+     - Made by
+     - Clears
+   * - prst_n
+     - ``reset_sync`` (pclk)
+     - asynchronously, released after two pclk edges: pipeline valids, hold
+       copies, pix_ready, output buffer and ink_valid, CTRL, LIMIT, knots
+       (to the identity curve) and LIMITED
+   * - prst_sync_n
+     - ``sync_2ff`` (pclk)
+     - synchronously, on assertion and on release: the request logic and
+       table port of ``cfg_regs``, the node staging valid bit, the
+       datapath's table-access staging flops, the SRAM MEN, WEN and REN pin
+       flops (forced low at a pclk edge) and the service of the bridge's pclk
+       half, which echoes while it is low
+   * - hrst_n
+     - ``reset_sync`` (hclk)
+     - asynchronously, released after two hclk edges: the response flops of
+       ``ahb_slave``
+   * - hrst_sync_n
+     - ``sync_2ff`` (hclk)
+     - synchronously: the response sequence and captured transfer of
+       ``ahb_slave``, and the launch and answer of the bridge's hclk half
+   * - presetn seen from hclk
+     - ``sync_2ff`` (hclk) in ``cfg_bridge``
+     - synchronously, together with hrst_sync_n low: the request level
+
+The flops that drive SRAM address, data and enable pins, and every flop that
+feeds them during a table write, have no asynchronous reset. An asynchronous
+reset therefore cannot move an SRAM address inside the macro's hold window
+during a write. The SRAMs keep their contents over either reset, except the
+one word being written when presetn arrives, which is undefined.
+
+Each reset alone
+----------------
+
+- presetn alone empties the pipeline and the output buffer and returns CTRL,
+  LIMIT, the knots and LIMITED to their reset values. pix_ready and ink_valid
+  are low while it is asserted. The hclk side keeps answering ID and STATUS
+  reads. A request that reaches the pclk half while prst_sync_n is low is
+  echoed, and its access ends with ERROR. A request being served when
+  prst_sync_n falls loses its service, since ``cfg_regs`` is cleared, and is
+  then echoed.
+- hresetn alone resets the AHB subordinate. A transfer captured before the
+  reset is dropped once hrst_sync_n is low, so the AHB transfer is abandoned.
+  A request already launched is served in pclk with its stable payload, and
+  its handshake completes while the hclk half is in reset, with the response
+  discarded. After release the hclk half launches only when req_level and
+  ack_sync are both low, which is after that handshake has finished. Pixels
+  keep flowing, and the pclk registers and tables are untouched.
+- Power-up needs both resets asserted together. With only one asserted, a
+  request left in the other half by its power-up state could be served.
+
+prst_n and prst_sync_n are separate synchronizers, so their releases can
+differ by one pclk edge in either order. ``cfg_regs`` therefore registers a
+request at the edge where it sees cfg_req and writes a register no earlier
+than the following edge. A request served just after prst_sync_n rises then
+can never write a register still held by prst_n. ``ahb_slave`` serves a
+captured transfer only when hrst_sync_n is high. Its address-phase capture
+flops have no reset and load at every hclk edge where hready is high, and a
+transfer captured while hrst_sync_n is still low, in the first cycles after
+hresetn rises, is kept with wait states and served, never dropped.
+
+Accesses near presetn
+---------------------
+
+- An access whose address phase is captured after presetn has risen is
+  served. Its request rises at least one hclk cycle after the address phase
+  and is seen in pclk at least one pclk cycle later, which is 18.7 ns after
+  the release at the earliest. prst_sync_n has risen by then, because it
+  follows the pin within two pclk edges (17.4 ns). The margin of 1.3 ns holds
+  while the presetn path into its pclk synchronizer is not slower than the
+  request level's path by more than that.
+- An access whose request reaches the pclk half while prst_sync_n is low ends
+  with ERROR and changes nothing.
+- An access that meets the falling edge of presetn can end either way. If it
+  ends with OKAY, a register write it made is cleared by the reset, and a
+  table word it wrote holds the old value, the new value or, as the word
+  being written, an undefined value.
+
+Minimum length
+--------------
+
+Each reset must stay low for at least 4 pclk cycles plus 4 hclk cycles
+(74.8 ns in func), with both clocks running. Where the two resets overlap, as
+they must at power-up, that length counts from the later of the two falling
+edges. One figure serves both pins, alone and together. The reasons below show
+which part of it each piece of logic needs. A pin
+low for 4 cycles of a clock is sampled low at 3 edges of that clock at least,
+even when an edge at either end is lost to metastability. We write Tp and Th
+for the pclk and hclk periods.
+
+- Own domain. The first clean sample sets the synchronizer's first stage, the
+  synchronized copy (prst_sync_n or hrst_sync_n) is low after the second, and
+  the synchronous clears act at the third, while the pin is still low.
+  reset_sync asserts at once and needs no length.
+- The hclk copy of presetn in the bridge sees presetn in the same three hclk
+  edges, which is what the 4 hclk cycles of presetn are for. The pclk cycles
+  of hresetn are needed by no logic. They keep one figure for both pins.
+- Overlap. Once both resets are low, the request level is cleared at the
+  third hclk edge at the latest, at most 3 Th after the later fall. A request
+  can still be launched up to the edge before, since hrst_sync_n goes low
+  only at the second hclk edge after hresetn falls. The pclk half can
+  echo the cleared request until req_sync has seen the clear, which takes up
+  to 8.0 ns of crossing path and 2 Tp. The echo's acknowledge then needs up to
+  8.0 ns to reach the hclk synchronizer. The last acknowledge for a cleared
+  request therefore arrives at most 3 Th + 2 Tp + 16.0 ns = 63.4 ns after the
+  later fall, and 72.1 ns if a service that began before prst_sync_n fell
+  ends in the same cycle as the clear reaches pclk (3 Tp in place of 2 Tp).
+  The hclk half must not sample ack_sync for a launch before then, and its
+  first such sample is the first hclk edge after hresetn rises. Otherwise a
+  late acknowledge would end the next access with the echo's ERROR while its
+  request is still served. The 74.8 ns rule covers the 72.1 ns with 2.7 ns to
+  spare.
+
+In test_mode both ``reset_sync``, the reset ``sync_2ff`` copies and the
+bridge's hclk copy of presetn are bypassed, and the internal resets follow
+the pins. A reset then acts directly, so the minimum length does not apply
+there beyond the flops' own reset pulse width, and the clocks may run at any
+rate a tester gives them (the bench runs pclk at 33.3 ns in part of the
+testmode run).
+
+Scan and test mode
+==================
+
+Every flop becomes sg13g2_sdfrbp_1 in full scan. The 17 chains are split by
+domain, 16 on pclk and 1 on hclk, so no lockup latch is needed. A chain holds
+at most 250 flops, so the 16 pclk chains hold up to 4,000 flops. In the flow
+run at 9 knots they hold 225 or 226 flops each, 3,606 in all with the spare
+flops, and the hclk chain holds 123. No chain ends on the first stage of a
+synchronizer. Shift runs at 40 ns on both clocks, so loading a chain of 250
+flops takes 10 us.
+
+- test_mode bypasses the reset synchronizers.
+- The clock gates pass the clock while scan_en is high (SCE of
+  sg13g2_slgcp_1 is scan_en).
+- The SRAMs see MEN low while scan_en is high (the MEN pin is the enable
+  flop ANDed with the inverse of scan_en).
+
+In the RTL scan_out is tied low and scan_in is unread. Scan insertion stitches
+the chains and rewires both.
+
+Floorplan and clocking
+======================
+
+The floorplan follows the data flow from the pixel pins on the west edge,
+through the curves and the node banks, to the ink pins on the east edge. The
+outline was fixed from the synthesis at 9 knots, and ``flow/floorplan.tcl``
+prints the derivation again at every run, so that a later netlist can be
+compared with the one that sized the core.
+
+.. list-table:: Core outline
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - Item
+     - Figure
+     - Basis
+   * - synthesized cells, without synthesis buffers
+     - 40,680 cells, 3,595 flops
+     - synthesis, flow run
+   * - standard-cell area with tie cells
+     - 539,662 um2
+     - synthesis, flow run
+   * - growth for scan, repair and spares
+     - +12%, +15% and +3.2%, giving 702,640 um2
+     - flow setting
+   * - macros
+     - 5 x 150,102 + 4 x 28,127 = 863,020 um2
+     - macro size
+   * - core at 56% utilization
+     - (702,640 + 863,020) / 0.56 = 2,795,823 um2
+     - derived
+   * - core at 1.6:1
+     - 2,115.0 x 1,321.9 um
+     - derived
+   * - core outline
+     - 2,115.36 x 1,323.00 um (1.599:1, 55.9%)
+     - fixed on the site and row grid
+   * - die
+     - 2,130.72 x 1,338.12 um (7.68 and 7.56 um margins)
+     - fixed
+
+The design is 23% over the planned 33,000 cells (40,680 against 33,000 at 9
+knots), so the core is larger than the early estimate of 1,970 x 1,230 um.
+Die cost sets the 56%, and the spares come out of it.
+
+.. list-table:: Floorplan sizes
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Item
+     - Figure
+     - Basis
+   * - node bank (five)
+     - 784.48 x 191.34 um
+     - macro size
+   * - curve SRAM (four)
+     - 236.8 x 118.78 um
+     - macro size
+   * - halo around every macro
+     - 10.0 um, and 10.0 um between neighbouring macros
+     - flow setting
+   * - bank rows
+     - 784.48 + 10.0 + 784.48 = 1,578.96 um from the west edge
+     - derived
+   * - band between the bank rows
+     - 1,323.00 - 2 x 191.34 = 940.32 um, 920.32 um between the halos
+     - derived
+   * - sub-bands beside bank 4
+     - (940.32 - 191.34) / 2 = 374.49 um each, 354.49 um between the halos
+     - derived
+   * - curve channel
+     - 60.0 um between the two curve pairs, 40.0 um between the halos
+     - flow setting
+   * - east region
+     - 2,115.36 - 1,578.96 = 536.40 um, 526.40 um clear of the halos
+     - derived
+
+Macros and band
+---------------
+
+- The north row holds banks 0 and 1 in R0, pins facing south, flush with the
+  north and west core edges.
+- The south row holds banks 2 and 3 in MX, pins facing north, flush with the
+  south and west edges, under banks 0 and 1.
+- The band is the 940.32 um between the rows, from the west edge to the east
+  end of the rows. Bank 4 lies in its east half at mid-height
+  (y = 565.83 to 757.17 um), under bank 1, in R0 and not rotated. It splits
+  that half into two sub-bands of 374.49 um and blocks no other bank's pin
+  edge. Its pins face the southern sub-band.
+- The four curve SRAMs stand in two pairs at the band's west end
+  (x = 0 to 483.6 um). The north pair is in R0 and the south pair in MX, so
+  their pin edges face a 60 um channel at mid-height, where the pixel pins
+  enter.
+
+All signal pins of a macro lie on one long edge, and the supply pins are
+vertical Metal4 stripes in R0 and MX. Each bank's address and read registers
+sit in a strip along its pins. The input register, sort unit and vertex unit
+sit east of the curve SRAMs. The return crossbar sits at the middle of the
+band, west of bank 4, where the five read strips meet, and the 24 multipliers
+follow in the sub-bands. Each pixel's 300 bits of bank read data cross this
+region, and with the hold net it carries the congestion and the worst setup
+paths.
+
+The east region is full height and has no macros. It holds the limiter, the
+output curves and knot flops (594 flops at 9 knots), the output buffer and,
+at the north, ``ahb_slave`` and ``cfg_bridge``. The hclk flops therefore sit
+in the north-east corner.
+
+Pins
+----
+
+Pins stand in order at a fixed pitch, centred on the core's mid-height on the
+west and east edges. The west and east pins are on Metal3 and the north pins
+on Metal2.
+
+.. list-table:: Pins per edge
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Pitch and span
+   * - west
+     - pix_*
+     - 36
+     - 1.26 um, 44.1 um, in the curve channel
+   * - east
+     - ink_*
+     - 64
+     - 2.52 um, 158.8 um
+   * - north
+     - AHB, clocks, resets, scan
+     - 130
+     - 3.84 um, 495.4 um, over the 526.4 um of the east region
+
+Budgets
+-------
+
+Port budgets are counted from the mean clock arrival at the registers. Every
+stream port connects to a port register, so the inside figure is the whole
+path from pin to flop or from flop to pin. In shift every port has 10 ns
+outside. Drivers are sg13g2_buf_4 and loads 20 fF.
+
+.. list-table:: Timing budgets at the slow corner
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - Path
+     - Budget
+     - Basis
+   * - pix_* at the west port registers
+     - 8.70 - 3.5 - 0.26 = 4.94 ns inside
+     - derived
+   * - ink_* at the output buffer
+     - 8.70 - 3.9 - 0.26 = 4.54 ns inside
+     - derived
+   * - AHB ports
+     - 10.0 - 5.0 - 0.30 = 4.70 ns inside
+     - derived
+   * - bank read
+     - clock to A_DOUT 6.45 to 6.6 ns, 6.9 ns with 5% derate, leaves
+       8.70 - 6.9 - 0.26 = 1.54 ns for the read register's setup, clock skew
+       and wire, about 1 ns after setup
+     - estimate (SRAM model timing)
+   * - ink_ready to the west hold copy
+     - 4.54 ns for the next-count logic, the buffered wire across most of
+       the core width and setup, about 4.4 ns after setup
+     - estimate
+   * - clock-domain crossings
+     - set_max_delay 8.0 ns against 8.44 ns
+     - derived
+   * - linear register to output buffer (A0)
+     - at least 2.5 ns of setup slack, kept for the A1 zeroing, whose spare
+       gates and wires add 1.2 to 1.8 ns
+     - estimate
+
+The bank read fills most of the period, which is why the read register sits
+at the pins and the SRAM clock is balanced to it. The ink_ready path crosses
+the die in a single cycle, so the next-count logic sits at the output buffer
+and only the registered copies are spread over the die.
+
+Clock trees
+-----------
+
+pclk and hclk enter on the north edge over the east region. The pclk tree
+reaches the 3,472 flops, the 111 clock gates, the spare flops and the nine
+SRAM clock pins across the whole core. Each clock gate sits with the stage
+registers it drives, and each SRAM clock pin is balanced with its address and
+read registers, because the bank read leaves no room for skew. The hclk tree
+is small and stays in the north-east corner with its 123 flops. Where the
+constraints limit the slew on clock paths, the tree is built to meet the
+limit at the slow corner.
+
+Power grid
+----------
+
+Signals use Metal2 to Metal5. The core grid has Metal1 rails along the rows
+and vertical TopMetal1 straps, 2.2 um wide at a pitch of 50.4 um, whose
+length forms the block's supply pins for the chip's TopMetal2. Over each SRAM,
+horizontal Metal5 straps, 2.0 um wide at a pitch of 24.0 um, cross the
+macro's vertical Metal4 supply stripes and connect up to TopMetal1. The pitch
+reaches the short supply stripes along the pin edge in either orientation.
+VDDARRAY! joins VDD. Nothing is drawn on TopMetal2, which belongs to the chip.
+Static IR drop must stay under 3% per rail, VDD and VSS each, from the
+TopMetal1 pins to every cell and SRAM supply pin. The chip's own drop down to
+those pins adds to ours and is part of the chip's budget.
+
+Spares
+------
+
+Spare groups are sets of cells with tied inputs, of two types. Each group has
+its own tie cells.
+
+- A flop group holds a scan flop with a MUX2, an OR2 and an inverter,
+  101.6 um2, or 116.1 um2 with its tie-low and tie-high.
+- A gate group holds NAND2, NOR2, NOR4, AND2, A21OI and an inverter,
+  49.0 um2, or 56.2 um2 with its tie-low.
+
+The groups sit on a staggered grid of 95 um along a row and 82 um between
+rows, with every other row shifted by half a pitch, and the two types
+alternate along each row and from row to row. The farthest point from any
+group is the centre of the circle through three neighbouring groups,
+54.7 um away, well within the specification's 75 um. A group of a given type
+is at most 95 um away. Sites that fall inside a macro or its halo are
+dropped, and ``flow/spares.tcl`` adds a group at any placed cell that is
+still more than 75 um from one.
+
+The grid is finer than the reach needs because of the area share. On the
+built outline it keeps 249 sites, about 21,500 um2, which is 3.1% of the
+685,400 um2 of logic expected after scan and repair growth. The grid of
+130 by 112 um that suits the planned 33,000 cells keeps 121 sites, about
+10,400 um2 or 1.5%, which is short of the specification's 3.0 to 3.5%. The
+floorplan counts spares at 3.2% of the synthesized area (17,300 um2), so the
+finer grid adds about 0.15% to the utilization. The share and the largest
+distance are measured by the project's spare check on the placed and final
+databases. The east region holds enough NOR4, NAND2 and AND2 for the A1
+zeroing of six lanes. The groups are placed after global placement and before
+clock tree synthesis and scan stitching, so their flops sit on clock leaves
+and on chains.
+
+Steppings A0 and A1
+===================
+
+A1 serves a packaging customer whose press profile is still awaiting
+approval. Both steppings are delivered, and A0 ships without the A1 changes.
+
+.. list-table:: Differences between A0 and A1
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - A0
+     - A1
+   * - inks under 4 codes
+     - passed
+     - set to 0 on all six lanes (bits 1:0 cleared when bits 9:2 are all 0),
+       between the linear register and the output buffer
+   * - STATUS.LIMITED
+     - flop present, next = limited AND NOT clear, reads 0
+     - sticky, next = limit_hit OR (limited AND NOT clear), so a set wins
+       over a clear in the same cycle
+   * - ID.REV
+     - 0
+     - 1
+   * - layers changed
+     - none
+     - Metal1 and above only
+
+The LIMITED flop, its clear and its synchronizer exist in A0 with keep
+attributes, and the flop is placed beside the limiter. ``limit_hit`` is 1 in a
+cycle where a valid pixel is in the limiter's input stage, that stage advances
+and E > 0. A held pixel is therefore counted once, and an empty stage never
+counts. The net is kept by name for the A1 change. The clear is a one-cycle
+pclk pulse from ``cfg_regs`` on a STATUS write with bit 1 set, high in the
+cycle of the write's cfg_done, so the LIMITED flop changes at the same pclk
+edge as ack_level rises. Within the 8.0 ns crossing bound the cleared bit
+reaches its hclk synchronizer no more than one hclk edge after the
+acknowledge reaches its own. The answer, the end of the OKAY and the next
+address phase take longer than that, so a STATUS read that follows the
+write's OKAY returns the cleared bit.
+
+``rev_tie`` drives each REV bit from a sg13g2_tielo and keeps a sg13g2_tiehi
+beside it on a spare net, so a metal change can flip the bit. The A1 change
+rewires spare cells only. No cell is added, moved or resized, and a layer
+comparison must show the two GDS equal below Metal1. In A0 the transfer from
+the linear register to the output buffer is plain, and its slack reserve
+covers three levels of spare gates and their wires.
