@@ -48,6 +48,14 @@ check-global-place-fails: build/flow/5_global_place.odb
 	  echo "the global placement check passed a bad database"; exit 1; \
 	else echo "the global placement check refused the bad database, as it must"; fi
 
+# SIGN-OFF
+# Every stage to GDS, the sign-off command at every check, then the project's own checks
+signoff: finish views
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
+	$(MAKE) checks
+
+handoff: finish views
+
 # CONTINUOUS INTEGRATION
 ci: check-model cases-check
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(JOBS)

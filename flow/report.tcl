@@ -47,6 +47,20 @@ close $units
 puts [exec cat [report_file placed_timing.txt]]
 puts [exec cat [report_file placed_unit_slack.txt]]
 
+# A1 RESERVE
+# The A1 zeroing of small inks goes between the linear register and the output buffer, so those paths must keep at
+# least 2.5 ns of setup slack here
+set reserve_paths [find_timing_paths -path_delay max -scenes slow -from [get_cells {linearize/linear_ink*}] \
+  -to [get_cells {output_stage/*}] -group_path_count 1000 -endpoint_path_count 1]
+if {[llength $reserve_paths] == 0} { error "no path from the linear register into the output buffer" }
+set reserve 1e9
+foreach path $reserve_paths { set reserve [expr {min($reserve, [get_property $path slack])}] }
+set reserve_file [open [report_file placed_a1_reserve.txt] w]
+puts $reserve_file [format "linear register to output buffer, worst setup slack ns  %.3f over %d endpoints" $reserve [llength $reserve_paths]]
+puts $reserve_file [expr {$reserve >= 2.5 ? "reserve of 2.5 ns kept" : "reserve of 2.5 ns missed"}]
+close $reserve_file
+puts [exec cat [report_file placed_a1_reserve.txt]]
+
 # CONGESTION
 # Global routing runs on this session's copy only, with the layer adjustments that the routing stage will use
 set_global_routing_layer_adjustment Metal2 0.65
