@@ -33,6 +33,21 @@ unit_region output_side {limiter linearize registers output_stage} \
   $east_start [$core yMin] [$core xMax] [expr {[$core yMax] - $bus_height}]
 unit_region bus_side {ahb bridge} $east_start [expr {[$core yMax] - $bus_height}] [$core xMax] [$core yMax]
 
+# LANE SUB-BANDS
+# Bank 4 splits the band's east half into a north and a south sub-band, and no signal layer crosses the macro. Each lane
+# is kept to one side, so that its multipliers and product registers do not end up on opposite sides of the bank:
+# cyan, magenta and yellow to the north, black, orange and green to the south.
+set middle_bank [$block findInst {banks/g_bank\[4\].bank/macro}]
+if {$middle_bank eq "NULL"} { error "bank 4 not found" }
+set middle_box [$middle_bank getBBox]
+set middle_halo [[$middle_bank getHalo] yMax]
+set north_floor [expr {[$middle_box yMax] + $middle_halo}]
+set south_ceiling [expr {[$middle_box yMin] - $middle_halo}]
+unit_region lanes_north {g_lane[0].lane g_lane[1].lane g_lane[2].lane} \
+  [$core xMin] $north_floor $east_start [$core yMax]
+unit_region lanes_south {g_lane[3].lane g_lane[4].lane g_lane[5].lane} \
+  [$core xMin] [$core yMin] $east_start $south_ceiling
+
 # GLOBAL PLACEMENT
 # Placement is driven by wire length alone. Timing-driven placement rebuffers the netlist in every pass, which costs more
 # time than it returns here, and repair follows after the spares and chains are in place.

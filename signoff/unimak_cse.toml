@@ -2,10 +2,13 @@ include = "signoff/unimak_cse.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+layout = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$layout/1_synth.v"
+odb = "$layout/6_final.odb"
+gds = "$layout/6_final.gds"
 
 # MODES
 [[mode]]
@@ -30,6 +33,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan replacement and chain stitching are done on the placed database"
 
+# KEPT AND UNUSED LOGIC
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "AHB-Lite SEQ and NONSEQ transfers are served alike, so only htrans[1] is decoded"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
@@ -48,13 +57,15 @@ reason = "STATUS.IDLE and STATUS.LIMITED levels read in hclk"
 
 [[crossing]]
 scheme = "qualified"
-from = ["bridge/req_addr", "bridge/req_write", "bridge/req_wdata"]
-reason = "request payload, loaded at the launch edge and read in pclk only once the request level is synchronized"
+from = ["bridge.cfg_addr", "bridge.cfg_write", "bridge.cfg_wdata"]
+gated_by = ["bridge.req_synchronizer.q"]
+reason = "request payload, loaded at the launch edge and taken in pclk only once the request level is synchronized"
 
 [[crossing]]
 scheme = "qualified"
-from = ["bridge/resp_rdata", "bridge/resp_error"]
-reason = "response payload, loaded with the acknowledge and read in hclk only once the acknowledge is synchronized"
+from = ["bridge.bus_rdata", "bridge.bus_error"]
+gated_by = ["bridge.ack_synchronizer.q"]
+reason = "response payload, loaded with the acknowledge and taken in hclk only once the acknowledge is synchronized"
 
 [[crossing]]
 scheme = "reset"

@@ -1,0 +1,108 @@
+# BACK END: CLOCK TREE, ROUTING, FINISH, VIEWS AND ECO
+
+BACKEND_THREADS ?= 6
+FLOW_BUILD ?= $(abspath build/flow)
+BACKEND_FLOW_DIR := $(FLOW_BUILD)
+BACKEND_DIR := $(abspath build/backend)
+BACKEND_VIEWS_DIR := $(abspath build/views)
+BACKEND_DESIGN := unimak_cse
+BACKEND_PLACE_STAGE ?= 8_place
+FINISH_SOURCE ?= 5_2_route
+BACKEND_SDC := constraints/unimak_cse.sdc
+BACKEND_SCRIPTS := flow/backend.tcl $(BACKEND_SDC)
+BACKEND_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+
+# CLOCK TREE AND REPAIR SETTINGS
+# The fanout limit of 8 binds the clock leaves too. Buffers 200 um apart gave 0.35 ns less insertion delay than 100 um
+# and 240 fewer hold buffers at the same slack.
+CTS_CLUSTER_SIZE ?= 8
+CTS_CLUSTER_DIAMETER ?= 60
+CTS_BUF_DISTANCE ?= 200
+SETUP_SLACK_MARGIN ?= 0.0
+HOLD_SLACK_MARGIN ?= 0.08
+
+# Repair adds no clock gate, no hold cell and none of the flops that have no scan twin.
+BACKEND_DONT_USE := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdfrbp_2 \
+	sg13g2_sdfrbpq_2 sg13g2_IOPad*
+
+# The SRAM views come from the kit's own library, whose Liberty gives read-data capacitance in pF.
+BACKEND_ENV = \
+	QT_QPA_PLATFORM=offscreen \
+	FLOW_HOME=$(FLOW_HOME) \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram \
+	MACRO_NAMES="$(BACKEND_MACROS)" \
+	RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+	FUNC_SDC=$(BACKEND_SDC) \
+	FLOW_DIR=$(BACKEND_FLOW_DIR) \
+	BACKEND_DIR=$(BACKEND_DIR) \
+	REPORT_DIR=$(BACKEND_DIR)/reports \
+	VIEWS_DIR=$(BACKEND_VIEWS_DIR) \
+	PLACE_STAGE=$(BACKEND_PLACE_STAGE) \
+	ROUTE_STAGE=$(FINISH_SOURCE) \
+	MIN_ROUTING_LAYER=Metal2 \
+	MAX_ROUTING_LAYER=Metal5 \
+	DONT_USE_CELLS="$(BACKEND_DONT_USE)" \
+	CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) \
+	CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) \
+	CTS_BUF_DISTANCE=$(CTS_BUF_DISTANCE) \
+	SRAM_CLOCK_BUFFER=sg13g2_buf_4 \
+	SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN) \
+	HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) \
+	ANTENNA_CELL=sg13g2_antennanp \
+	FILL_CELLS="sg13g2_fill_2 sg13g2_fill_1"
+
+BACKEND_OPENROAD = $(BACKEND_ENV) openroad -no_init -no_splash -threads $(BACKEND_THREADS) -exit
+
+.PHONY: cts grt route finish views eco
+
+cts: $(BACKEND_FLOW_DIR)/4_cts.odb
+grt: $(BACKEND_FLOW_DIR)/5_1_grt.odb
+route: $(BACKEND_FLOW_DIR)/5_2_route.odb
+finish: $(BACKEND_FLOW_DIR)/6_final.gds
+eco: $(BACKEND_FLOW_DIR)/5_3_eco.odb
+
+$(BACKEND_DIR)/reports $(BACKEND_DIR)/logs $(BACKEND_VIEWS_DIR):
+	mkdir -p $@
+
+# STAGES
+$(BACKEND_FLOW_DIR)/4_cts.odb: $(BACKEND_FLOW_DIR)/$(BACKEND_PLACE_STAGE).odb flow/cts.tcl $(BACKEND_SCRIPTS) \
+		| $(BACKEND_DIR)/reports $(BACKEND_DIR)/logs
+	$(BACKEND_OPENROAD) -log $(BACKEND_DIR)/logs/4_cts.log flow/cts.tcl
+
+$(BACKEND_FLOW_DIR)/5_1_grt.odb: $(BACKEND_FLOW_DIR)/4_cts.odb flow/route.tcl $(BACKEND_SCRIPTS)
+	ROUTE_STEP=global $(BACKEND_OPENROAD) -log $(BACKEND_DIR)/logs/5_1_grt.log flow/route.tcl
+
+$(BACKEND_FLOW_DIR)/5_2_route.odb: $(BACKEND_FLOW_DIR)/5_1_grt.odb
+	ROUTE_STEP=detailed $(BACKEND_OPENROAD) -log $(BACKEND_DIR)/logs/5_2_route.log flow/route.tcl
+
+$(BACKEND_FLOW_DIR)/5_3_eco.odb: $(BACKEND_FLOW_DIR)/5_2_route.odb flow/eco.tcl $(BACKEND_SCRIPTS)
+	ECO_STEP=extract $(BACKEND_OPENROAD) -log $(BACKEND_DIR)/logs/5_3_eco_extract.log flow/eco.tcl
+	ECO_STEP=repair $(BACKEND_OPENROAD) -log $(BACKEND_DIR)/logs/5_3_eco.log flow/eco.tcl
+
+BACKEND_FINAL := $(addprefix $(BACKEND_FLOW_DIR)/6_final,.odb .def .v .gds _slow.spef _typ.spef _fast.spef)
+
+$(BACKEND_FINAL) &: $(BACKEND_FLOW_DIR)/$(FINISH_SOURCE).odb flow/finish.tcl $(BACKEND_SCRIPTS)
+	$(BACKEND_OPENROAD) -log $(BACKEND_DIR)/logs/6_final.log flow/finish.tcl
+
+# HAND-OFF VIEWS
+BACKEND_CORNERS := slow typ fast
+BACKEND_VIEWS := $(foreach corner,$(BACKEND_CORNERS),$(BACKEND_VIEWS_DIR)/$(BACKEND_DESIGN)_$(corner).lib)
+
+views: $(BACKEND_VIEWS) $(BACKEND_VIEWS_DIR)/$(BACKEND_DESIGN).lef \
+	$(addprefix $(BACKEND_VIEWS_DIR)/$(BACKEND_DESIGN),.gds .v .sdc) \
+	$(foreach corner,$(BACKEND_CORNERS),$(BACKEND_VIEWS_DIR)/$(BACKEND_DESIGN)_$(corner).spef)
+
+$(BACKEND_VIEWS_DIR)/$(BACKEND_DESIGN)_%.lib: $(BACKEND_FINAL) flow/views.tcl | $(BACKEND_VIEWS_DIR)
+	VIEW_CORNER=$* $(BACKEND_OPENROAD) -log $(BACKEND_DIR)/logs/views_$*.log flow/views.tcl
+
+$(BACKEND_VIEWS_DIR)/$(BACKEND_DESIGN).lef: $(BACKEND_VIEWS_DIR)/$(BACKEND_DESIGN)_typ.lib ;
+
+$(BACKEND_VIEWS_DIR)/$(BACKEND_DESIGN)_%.spef: $(BACKEND_FLOW_DIR)/6_final_%.spef | $(BACKEND_VIEWS_DIR)
+	cp $< $@
+
+$(BACKEND_VIEWS_DIR)/$(BACKEND_DESIGN).%: $(BACKEND_FLOW_DIR)/6_final.% | $(BACKEND_VIEWS_DIR)
+	cp $< $@
+
+$(BACKEND_VIEWS_DIR)/$(BACKEND_DESIGN).sdc: $(BACKEND_SDC) | $(BACKEND_VIEWS_DIR)
+	cp $< $@

@@ -1,0 +1,152 @@
+# CORNERS
+# Slow and fast carry the extraction's spread on capacitance, as the sign-off timing does.
+set corner_liberty {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set corner_macro_liberty {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+set corner_capacitance_scale {slow 1.12 typ 1.00 fast 0.88}
+
+proc corner_libraries {corner} {
+    set files [list $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_[dict get $::corner_liberty $corner].lib]
+    foreach macro $::env(MACRO_NAMES) {
+        lappend files $::env(SRAM_DIR)/lib/${macro}_[dict get $::corner_macro_liberty $corner].lib
+    }
+    return $files
+}
+
+proc read_corner_libraries {corners} {
+    if {[llength $corners] == 1} {
+        foreach file [corner_libraries $corners] { read_liberty $file }
+        return
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach file [corner_libraries $corner] { read_liberty -corner $corner $file }
+    }
+}
+
+# The platform's wire RC table is read line by line so that each corner gets its capacitance scale.
+proc set_corner_rc {corners} {
+    set file [open $::env(PLATFORM_DIR)/setRC.tcl]
+    set lines [split [read $file] \n]
+    close $file
+    foreach corner $corners {
+        set scale [dict get $::corner_capacitance_scale $corner]
+        foreach line $lines {
+            if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s} $line]} continue
+            set words [regexp -all -inline {\S+} $line]
+            set index [lsearch -exact $words -capacitance]
+            if {$index >= 0} {
+                incr index
+                lset words $index [expr {[lindex $words $index] * $scale}]
+            }
+            if {[llength $corners] > 1} { lappend words -corner $corner }
+            {*}$words
+        }
+    }
+}
+
+# PARASITICS
+# The platform's extraction rules are nominal. The corner files scale capacitance by the kit's spread,
+# which is what the sign-off extraction applies, through the SPEF header's capacitance unit.
+proc write_corner_spef {nominal target corner} {
+    set scale [dict get $::corner_capacitance_scale $corner]
+    set source [open $nominal]
+    set sink [open $target w]
+    while {[gets $source line] >= 0} {
+        if {[regsub {^\*C_UNIT 1 PF} $line "*C_UNIT $scale PF" line]} {
+            puts $sink $line
+            break
+        }
+        puts $sink $line
+    }
+    fcopy $source $sink
+    close $source
+    close $sink
+}
+
+proc extract_corners {nominal corners} {
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $nominal
+    foreach corner $corners {
+        write_corner_spef $nominal [string map [list _typ.spef _$corner.spef] $nominal] $corner
+    }
+}
+
+# CONSTRAINTS
+# Port budgets count from the mean clock arrival, so the SDC is read again whenever the tree changes.
+# The flow leaves scan_en free so that shift paths get hold repair. Hand-off views hold it low as sign-off does.
+proc read_func_sdc {{scan_enable_free 1} {tree_built 1}} {
+    set ::clock_tree_built $tree_built
+    set ::scan_enable_free $scan_enable_free
+    uplevel #0 [list source $::env(FUNC_SDC)]
+    if {$tree_built} { set_propagated_clock [all_clocks] }
+}
+
+# STAGE LOADING
+proc load_stage {odb corners {tree_built 1}} {
+    read_corner_libraries $corners
+    read_db $odb
+    read_func_sdc 1 $tree_built
+    set_corner_rc $corners
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+        -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+
+proc write_stage {name} {
+    write_db $::env(FLOW_DIR)/$name.odb
+    write_sdc -no_timestamp $::env(FLOW_DIR)/$name.sdc
+}
+
+# REPORTS
+proc slack_ns {corner min_max} {
+    return [format %.3f [expr {[sta::worst_slack_scene [sta::find_scene $corner] $min_max] * 1e9}]]
+}
+
+proc tns_ns {corner min_max} {
+    return [format %.2f [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $min_max] * 1e9}]]
+}
+
+proc report_paths {corners} {
+    foreach corner $corners {
+        report_checks -path_delay max -scenes $corner -group_path_count 5 -format full_clock_expanded \
+            -fields {slew cap fanout} -digits 3
+        report_checks -path_delay min -scenes $corner -group_path_count 3 -format full_clock_expanded -digits 3
+    }
+    foreach corner $corners {
+        report_clock_latency -scenes $corner -digits 3
+        report_clock_skew -setup -scenes $corner -digits 3
+        report_clock_skew -hold -scenes $corner -digits 3
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+proc report_corners {title corners} {
+    foreach corner $corners {
+        puts "$title $corner: setup WNS [slack_ns $corner max] TNS [tns_ns $corner max],\
+            hold WNS [slack_ns $corner min] TNS [tns_ns $corner min]"
+    }
+    tee -quiet -file $::env(REPORT_DIR)/$title.rpt [list report_paths $corners]
+}
+
+proc macro_instances {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst isBlock]} { lappend found $inst }
+    }
+    return $found
+}
+
+# PICTURES
+proc layout_picture {path heat_map} {
+    gui::fit
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Instances/Physical/Fill cell" visible false
+    if {$heat_map ne ""} { gui::set_display_controls "Heat Maps/$heat_map" visible true }
+    save_image -width 2400 $path
+}
+
+proc save_layout_picture {name {heat_map ""}} {
+    gui::show [list layout_picture $::env(REPORT_DIR)/$name.png $heat_map] false
+}

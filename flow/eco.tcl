@@ -1,0 +1,81 @@
+source [file dirname [info script]]/backend.tcl
+
+set corners {slow fast}
+
+# PARASITICS OF THE ROUTED DATABASE
+# Extraction runs in a session of its own, because it drops the router's patches from the database.
+proc extract_step {} {
+    global corners
+    read_db $::env(FLOW_DIR)/5_2_route.odb
+    extract_corners $::env(BACKEND_DIR)/eco_typ.spef $corners
+}
+
+# SIZING AND BUFFERING
+proc placement_snapshot {} {
+    set snapshot {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set snapshot [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $snapshot
+}
+
+proc repair_step {} {
+    global corners
+    load_stage $::env(FLOW_DIR)/5_2_route.odb $corners
+
+    # Nets that the repair changes fall back to placement estimates
+    set before [placement_snapshot]
+    global_route -start_incremental
+    estimate_parasitics -placement
+    foreach corner $corners {
+        read_spef -corner $corner $::env(BACKEND_DIR)/eco_$corner.spef
+    }
+    report_corners 5_3_eco_before $corners
+
+    # Setup is mended by sizing and pin swaps only. On a routed database the rebuffering and unbuffering moves
+    # build their trees from stale global routes and stop the resizer (RSZ-0074) or crash it. Hold buffers are free.
+    repair_timing \
+        -sequence sizeup,swap \
+        -setup_margin $::env(SETUP_SLACK_MARGIN) \
+        -hold_margin $::env(HOLD_SLACK_MARGIN) \
+        -repair_tns 100 \
+        -verbose
+    detailed_placement
+    report_corners 5_3_eco_repaired $corners
+
+    # Only the nets of new, resized or moved cells lose their wires and are routed again.
+    set touched {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] [$inst getLocation]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "ECO nets routed again: [dict size $touched]"
+    global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/5_3_eco_congestion.rpt
+
+    set arguments [list \
+        -output_drc $::env(REPORT_DIR)/5_3_eco_drc.rpt \
+        -verbose 1]
+    detailed_route {*}$arguments
+    for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+        repair_antennas $::env(ANTENNA_CELL)
+        detailed_route {*}$arguments
+    }
+    if {![design_is_routed]} { error "unrouted nets remain after the ECO" }
+
+    write_stage 5_3_eco
+}
+
+switch $::env(ECO_STEP) {
+    extract { extract_step }
+    repair { repair_step }
+    default { error "ECO_STEP must be extract or repair" }
+}

@@ -1,0 +1,81 @@
+source [file dirname [info script]]/backend.tcl
+
+set corners {slow fast}
+
+# GLOBAL ROUTE
+proc global_step {} {
+    global corners
+    load_stage $::env(FLOW_DIR)/4_cts.odb $corners
+
+    # Metal2 carries the pin access, so it gets most of the reserve.
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.5
+    set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
+
+    pin_access
+    global_route \
+        -congestion_iterations 50 \
+        -congestion_report_file $::env(REPORT_DIR)/5_1_congestion.rpt \
+        -verbose
+    save_layout_picture 5_1_congestion "Routing Congestion"
+    estimate_parasitics -global_routing
+    report_corners 5_1_grt_routed $corners
+
+    # REPAIR ON ROUTED PARASITICS
+    # The repaired nets are routed again after legalization, and their new routes can undo part of the repair
+    # (one pass ended at 0.00 ns in the resizer and at -0.95 ns once rerouted), so up to three passes are made.
+    repair_design -verbose
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        repair_timing \
+            -setup_margin $::env(SETUP_SLACK_MARGIN) \
+            -hold_margin $::env(HOLD_SLACK_MARGIN) \
+            -repair_tns 100 \
+            -verbose
+        global_route -start_incremental
+        detailed_placement
+        global_route -end_incremental \
+            -congestion_report_file $::env(REPORT_DIR)/5_1_congestion_repair.rpt
+        estimate_parasitics -global_routing
+        report_corners 5_1_grt_pass_$pass $corners
+        if {[slack_ns slow max] > -0.05 && [slack_ns fast min] > 0} break
+    }
+
+    # ANTENNAS
+    repair_antennas $::env(ANTENNA_CELL) -iterations 5 -ratio_margin 20
+    check_placement -verbose
+    check_antennas -report_file $::env(REPORT_DIR)/5_1_antennas.rpt
+
+    estimate_parasitics -global_routing
+    report_corners 5_1_grt $corners
+    report_design_area
+    write_stage 5_1_grt
+}
+
+# DETAILED ROUTE
+proc detailed_step {} {
+    global corners
+    load_stage $::env(FLOW_DIR)/5_1_grt.odb $corners
+    set arguments [list \
+        -output_drc $::env(REPORT_DIR)/5_2_route_drc.rpt \
+        -output_maze $::env(BACKEND_DIR)/5_2_maze.log \
+        -drc_report_iter_step 5 \
+        -verbose 1]
+    detailed_route {*}$arguments
+
+    # Each antenna round reroutes only the nets that got a diode.
+    for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+        repair_antennas $::env(ANTENNA_CELL)
+        detailed_route {*}$arguments
+    }
+    check_antennas -report_file $::env(REPORT_DIR)/5_2_antennas.rpt
+    if {![design_is_routed]} { error "unrouted nets remain after detailed routing" }
+
+    report_design_area
+    write_stage 5_2_route
+}
+
+switch $::env(ROUTE_STEP) {
+    global { global_step }
+    detailed { detailed_step }
+    default { error "ROUTE_STEP must be global or detailed" }
+}
