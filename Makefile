@@ -51,8 +51,10 @@ check-global-place-fails: build/flow/5_global_place.odb
 # SIGN-OFF
 # Every stage to GDS, the sign-off command at every check, then the project's own checks
 signoff: finish views
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
-	$(MAKE) checks
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 handoff: finish views
 
