@@ -35,18 +35,41 @@ unit_region bus_side {ahb bridge} $east_start [expr {[$core yMax] - $bus_height}
 
 # LANE SUB-BANDS
 # Bank 4 splits the band's east half into a north and a south sub-band, and no signal layer crosses the macro. Each lane
-# is kept to one side, so that its multipliers and product registers do not end up on opposite sides of the bank:
-# cyan, magenta and yellow to the north, black, orange and green to the south.
+# group is kept to one side, so that a lane's multipliers and product registers never sit on opposite sides of the bank:
+# cyan, magenta and yellow to the north, black, orange and green to the south. A region keeps every other cell out, so
+# each one leaves a 60 um strip free along the bank pin edges it faces, for the address and read registers, and reaches
+# west only as far as its lanes need at 65% density.
+proc unit_cells_area {units} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set unit [lindex [split [string map {\\ ""} [$inst getName]] /] 0]
+    if {$unit in $units} {
+      set master [$inst getMaster]
+      set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+  }
+  return $area
+}
+
 set middle_bank [$block findInst {banks/g_bank\[4\].bank/macro}]
-if {$middle_bank eq "NULL"} { error "bank 4 not found" }
-set middle_box [$middle_bank getBBox]
-set middle_halo [[$middle_bank getHalo] yMax]
-set north_floor [expr {[$middle_box yMax] + $middle_halo}]
-set south_ceiling [expr {[$middle_box yMin] - $middle_halo}]
-unit_region lanes_north {g_lane[0].lane g_lane[1].lane g_lane[2].lane} \
-  [$core xMin] $north_floor $east_start [$core yMax]
-unit_region lanes_south {g_lane[3].lane g_lane[4].lane g_lane[5].lane} \
-  [$core xMin] [$core yMin] $east_start $south_ceiling
+set north_bank [$block findInst {banks/g_bank\[1\].bank/macro}]
+set south_bank [$block findInst {banks/g_bank\[3\].bank/macro}]
+if {"NULL" in [list $middle_bank $north_bank $south_bank]} { error "banks 1, 3 and 4 not all found" }
+set halo [expr {round(10.0 * $dbu)}]
+set strip [expr {round(60.0 * $dbu)}]
+set north_lanes {g_lane[0].lane g_lane[1].lane g_lane[2].lane}
+set south_lanes {g_lane[3].lane g_lane[4].lane g_lane[5].lane}
+
+# Bank 4's pins face south, so the south sub-band also keeps a strip under bank 4
+set north_y1 [expr {[[$middle_bank getBBox] yMax] + $halo}]
+set north_y2 [expr {[[$north_bank getBBox] yMin] - $halo - $strip}]
+set south_y1 [expr {[[$south_bank getBBox] yMax] + $halo + $strip}]
+set south_y2 [expr {[[$middle_bank getBBox] yMin] - $halo - $strip}]
+foreach {name lanes y1 y2} [list lanes_north $north_lanes $north_y1 $north_y2 lanes_south $south_lanes $south_y1 $south_y2] {
+  set width [expr {round([unit_cells_area $lanes] / 0.65 / (($y2 - $y1) / double($dbu)) * $dbu)}]
+  unit_region $name $lanes [expr {max([$core xMin], $east_start - $width)}] $y1 $east_start $y2
+}
 
 # GLOBAL PLACEMENT
 # Placement is driven by wire length alone. Timing-driven placement rebuffers the netlist in every pass, which costs more
