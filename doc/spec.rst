@@ -822,22 +822,22 @@ compared with the one that sized the core.
      - 539,662 um2
      - synthesis, flow run
    * - growth for scan, repair and spares
-     - +12%, +15% and +3.2%, giving 702,640 um2
-     - flow setting
+     - +10%, +7% and +3.3%, giving 649,213 um2
+     - measured at the first placement, plus 3.5% for the tree and hold
    * - macros
      - 5 x 150,102 + 4 x 28,127 = 863,020 um2
      - macro size
    * - core at 56% utilization
-     - (702,640 + 863,020) / 0.56 = 2,795,823 um2
+     - (649,213 + 863,020) / 0.56 = 2,700,418 um2
      - derived
    * - core at 1.6:1
-     - 2,115.0 x 1,321.9 um
+     - 2,078.6 x 1,299.1 um
      - derived
    * - core outline
-     - 2,115.36 x 1,323.00 um (1.599:1, 55.9%)
+     - 2,078.40 x 1,300.32 um (1.598:1, 56.4% placed)
      - fixed on the site and row grid
    * - die
-     - 2,130.72 x 1,338.12 um (7.68 and 7.56 um margins)
+     - 2,093.76 x 1,315.44 um (7.68 and 7.56 um margins)
      - fixed
 
 The design is 23% over the planned 33,000 cells (40,680 against 33,000 at 9
@@ -864,16 +864,16 @@ Die cost sets the 56%, and the spares come out of it.
      - 784.48 + 10.0 + 784.48 = 1,578.96 um from the west edge
      - derived
    * - band between the bank rows
-     - 1,323.00 - 2 x 191.34 = 940.32 um, 920.32 um between the halos
+     - 1,300.32 - 2 x 191.34 = 917.64 um, 897.64 um between the halos
      - derived
    * - sub-bands beside bank 4
-     - (940.32 - 191.34) / 2 = 374.49 um each, 354.49 um between the halos
+     - (917.64 - 191.34) / 2 = 363.15 um each, 343.15 um between the halos
      - derived
    * - curve channel
      - 60.0 um between the two curve pairs, 40.0 um between the halos
      - flow setting
    * - east region
-     - 2,115.36 - 1,578.96 = 536.40 um, 526.40 um clear of the halos
+     - 2,078.40 - 1,578.96 = 499.44 um, 489.44 um clear of the halos
      - derived
 
 Macros and band
@@ -883,10 +883,10 @@ Macros and band
   north and west core edges.
 - The south row holds banks 2 and 3 in MX, pins facing north, flush with the
   south and west edges, under banks 0 and 1.
-- The band is the 940.32 um between the rows, from the west edge to the east
+- The band is the 917.64 um between the rows, from the west edge to the east
   end of the rows. Bank 4 lies in its east half at mid-height
-  (y = 565.83 to 757.17 um), under bank 1, in R0 and not rotated. It splits
-  that half into two sub-bands of 374.49 um and blocks no other bank's pin
+  (y = 554.5 to 745.8 um in core coordinates), under bank 1, in R0 and not rotated. It splits
+  that half into two sub-bands of 363.15 um and blocks no other bank's pin
   edge. Its pins face the southern sub-band.
 - The four curve SRAMs stand in two pairs at the band's west end
   (x = 0 to 483.6 um). The north pair is in R0 and the south pair in MX, so
@@ -932,7 +932,7 @@ on Metal2.
    * - north
      - AHB, clocks, resets, scan
      - 130
-     - 3.84 um, 495.4 um, over the 526.4 um of the east region
+     - 3.36 um, 433.4 um, over the 489.4 um of the east region
 
 Budgets
 -------
@@ -1017,22 +1017,20 @@ its own tie cells.
 - A gate group holds NAND2, NOR2, NOR4, AND2, A21OI and an inverter,
   49.0 um2, or 56.2 um2 with its tie-low.
 
-The groups sit on a staggered grid of 95 um along a row and 82 um between
+The groups sit on a staggered grid of 101 um along a row and 87 um between
 rows, with every other row shifted by half a pitch, and the two types
 alternate along each row and from row to row. The farthest point from any
 group is the centre of the circle through three neighbouring groups,
-54.7 um away, well within the specification's 75 um. A group of a given type
-is at most 95 um away. Sites that fall inside a macro or its halo are
-dropped, and ``flow/spares.tcl`` adds a group at any placed cell that is
-still more than 75 um from one.
+58.2 um away, well within the specification's 75 um. Sites that fall inside
+a macro or its halo are dropped, and ``flow/spares.tcl`` adds a group at any
+placed cell that is still more than 75 um from one.
 
-The grid is finer than the reach needs because of the area share. On the
-built outline it keeps 249 sites, about 21,500 um2, which is 3.1% of the
-685,400 um2 of logic expected after scan and repair growth. The grid of
-130 by 112 um that suits the planned 33,000 cells keeps 121 sites, about
-10,400 um2 or 1.5%, which is short of the specification's 3.0 to 3.5%. The
-floorplan counts spares at 3.2% of the synthesized area (17,300 um2), so the
-finer grid adds about 0.15% to the utilization. The share and the largest
+The grid is finer than the reach needs because of the area share. The grid of
+130 by 112 um that suits the planned 33,000 cells would give about 1.5% of
+the logic area, short of the specification's 3.0 to 3.5%. A grid of 95 by
+82 um gave 3.73% at 9 knots, over the bound. At 101 by 87 um the placed
+database holds 229 groups, 20,006 um2 or 3.27% of the logic area (run record
+``runs/03_outline_and_spares.rst``). The share and the largest
 distance are measured by the project's spare check on the placed and final
 databases. The east region holds enough NOR4, NAND2 and AND2 for the A1
 zeroing of six lanes. The groups are placed after global placement and before
