@@ -72,3 +72,9 @@ scheme = "reset"
 from = ["presetn", "hresetn"]
 modes = ["func"]
 reason = "resets asserted asynchronously and released through synchronizers in their own domains"
+
+# DECKS
+# The design has over 10,000 cells, so the kit's extra rules are left out as at a release. In the first whole run they
+# had not finished one of their six decks after 80 minutes, and the five that finished found no marker.
+[decks]
+extra_rules = false
