@@ -7,7 +7,7 @@ BACKEND_DIR := $(abspath build/backend)
 BACKEND_VIEWS_DIR := $(abspath build/views)
 BACKEND_DESIGN := unimak_cse
 BACKEND_PLACE_STAGE ?= 8_place
-FINISH_SOURCE ?= 5_2_route
+FINISH_SOURCE ?= 5_3_eco
 BACKEND_SDC := constraints/unimak_cse.sdc
 BACKEND_SCRIPTS := flow/backend.tcl $(BACKEND_SDC)
 BACKEND_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
@@ -18,7 +18,17 @@ BACKEND_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bis
 CTS_CLUSTER_SIZE ?= 8
 CTS_CLUSTER_DIAMETER ?= 60
 CTS_BUF_DISTANCE ?= 200
+# Register clock pins over 0.10 ns of estimated slew at the slow corner get a leaf buffer beside them. The estimate
+# read 238 ps where the routed layout gave 363 ps at the typical corner, against the specification's 150 ps.
+CLOCK_SINK_SLEW ?= 0.10
+CLOCK_LEAF_RADIUS ?= 50
 SETUP_SLACK_MARGIN ?= 0.0
+
+# Global routes read long nets short and paths up to 1.3 ns fast against the extracted layout, so the repair
+# after global routing works to a setup margin and to 30% below the slew and capacitance limits.
+ROUTE_SETUP_MARGIN ?= 0.3
+ROUTE_SLEW_MARGIN ?= 30
+ROUTE_CAP_MARGIN ?= 30
 HOLD_SLACK_MARGIN ?= 0.08
 
 # Repair adds no clock gate, no hold cell and none of the flops that have no scan twin.
@@ -47,7 +57,14 @@ BACKEND_ENV = \
 	CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) \
 	CTS_BUF_DISTANCE=$(CTS_BUF_DISTANCE) \
 	SRAM_CLOCK_BUFFER=sg13g2_buf_4 \
+	CLOCK_TREE_BUFFER=sg13g2_buf_16 \
+	CLOCK_LEAF_BUFFER=sg13g2_buf_8 \
+	CLOCK_SINK_SLEW=$(CLOCK_SINK_SLEW) \
+	CLOCK_LEAF_RADIUS=$(CLOCK_LEAF_RADIUS) \
 	SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN) \
+	ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) \
+	ROUTE_SLEW_MARGIN=$(ROUTE_SLEW_MARGIN) \
+	ROUTE_CAP_MARGIN=$(ROUTE_CAP_MARGIN) \
 	HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) \
 	ANTENNA_CELL=sg13g2_antennanp \
 	FILL_CELLS="sg13g2_fill_2 sg13g2_fill_1"

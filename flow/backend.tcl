@@ -129,6 +129,11 @@ proc report_corners {title corners} {
     tee -quiet -file $::env(REPORT_DIR)/$title.rpt [list report_paths $corners]
 }
 
+proc library_buffer {cell_name} {
+    set cell [lindex [get_lib_cells -quiet */$cell_name] 0]
+    return [expr {$cell ne "" && [get_property $cell is_buffer]}]
+}
+
 proc macro_instances {} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -149,4 +154,121 @@ proc layout_picture {path heat_map} {
 
 proc save_layout_picture {name {heat_map ""}} {
     gui::show [list layout_picture $::env(REPORT_DIR)/$name.png $heat_map] false
+}
+
+# PORT REGISTERS
+# Registers on paths to and from the ports that carry a budget, found from their ports by name
+proc port_registers {} {
+    set inputs [get_ports {pix_valid pix_data[*] pix_eol pix_eop ink_ready hsel haddr[*] htrans[*] hwrite hsize[*]
+                           hwdata[*] hready}]
+    set outputs [get_ports {pix_ready ink_valid ink_data[*] ink_eol ink_eop hrdata[*] hreadyout hresp}]
+    set registers {}
+    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell ne ""} { dict set registers [get_full_name $cell] $cell }
+    }
+    foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell ne ""} { dict set registers [get_full_name $cell] $cell }
+    }
+    return [dict values $registers]
+}
+
+proc register_clock_pin {cell} {
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin is_register_clock]} { return $pin }
+    }
+    return ""
+}
+
+proc mean_register_arrival {clock} {
+    set arrivals [lmap pin [all_registers -clock $clock -clock_pins] {get_property $pin arrival_max_rise}]
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# The tree builder balances each gated branch with a chain of delay buffers ahead of its clock gate. Where that
+# makes a port register later than the mean arrival by more than the limit, the gate is moved up the chain past as
+# many of its own delay buffers as the excess needs, and the buffers left without a load are removed.
+proc pull_in_port_registers {limit reach} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach clock {pclk hclk} {
+        set mean [mean_register_arrival $clock]
+        set clock_pins {}
+        foreach pin [all_registers -clock $clock -clock_pins] { dict set clock_pins [get_full_name $pin] 1 }
+        set late {}
+        foreach cell [port_registers] {
+            set pin [register_clock_pin $cell]
+            if {$pin eq "" || ![dict exists $clock_pins [get_full_name $pin]]} continue
+            set excess [expr {[get_property $pin arrival_max_rise] - $mean - $limit}]
+            if {$excess > 0} { lappend late [list [get_full_name $pin] $excess] }
+        }
+        foreach entry [lsort -real -decreasing -index 1 $late] {
+            lassign $entry pin_name excess
+            set pin [get_pins $pin_name]
+            set excess [expr {[get_property $pin arrival_max_rise] - $mean - $limit}]
+            if {$excess <= 0} continue
+
+            # Up the clock path to the first clock gate
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            set gate ""
+            while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+                set driver [[$net getFirstOutput] getInst]
+                if {[string match sg13g2_*lgcp_* [[$driver getMaster] getName]]} { set gate $driver; break }
+                if {![library_buffer [[$driver getMaster] getName]]} break
+                set net [[$driver findITerm A] getNet]
+            }
+            if {$gate eq ""} {
+                puts "$pin_name is late by [format %.3f $excess] ns and has no clock gate ahead of it"
+                continue
+            }
+
+            # Up the buffers ahead of the gate until the excess is saved, and never so far that the registers end
+            # up early by more than the limit. The earlier net must have room for one more load and a driver close
+            # enough to keep the gate's clock slew.
+            set clock_iterm [$gate findITerm CLK]
+            set gate_arrival [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]
+            lassign [$gate getLocation] gate_x gate_y
+            set net [$clock_iterm getNet]
+            set target ""
+            set passed 0
+            while {[$net getFirstOutput] ne "NULL"} {
+                set driver [[$net getFirstOutput] getInst]
+                if {![library_buffer [[$driver getMaster] getName]]} break
+                set saved [expr {$gate_arrival - [get_property [get_pins [$driver getName]/A] arrival_max_rise]}]
+                set net [[$driver findITerm A] getNet]
+                incr passed
+                set source [$net getFirstOutput]
+                if {$source eq "NULL"} break
+                lassign [[$source getInst] getLocation] x y
+                set loads [expr {[llength [$net getITerms]] - 1}]
+                if {$saved > $excess + 2 * $limit} break
+                if {$loads < 8 && abs($x - $gate_x) + abs($y - $gate_y) <= [ord::microns_to_dbu $reach]} {
+                    set target $net
+                    set target_passed $passed
+                    if {$saved >= $excess} break
+                }
+            }
+            if {$target eq ""} {
+                puts "$pin_name is late by [format %.3f $excess] ns and its gate [$gate getName] has no earlier net in reach"
+                continue
+            }
+            set passed $target_passed
+
+            # The gate joins the earlier net, and buffers left without a load go
+            set net [$clock_iterm getNet]
+            $clock_iterm disconnect
+            $clock_iterm connect $target
+            while {$net ne $target && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+                set driver [[$net getFirstOutput] getInst]
+                set next [[$driver findITerm A] getNet]
+                odb::dbInst_destroy $driver
+                odb::dbNet_destroy $net
+                set net $next
+            }
+            puts "[$gate getName] moved past $passed delay buffers for $pin_name"
+            incr moved
+        }
+    }
+    return $moved
 }

@@ -8,11 +8,6 @@ report_corners 4_0_placed $corners
 # PORT BUFFERS
 # Every port that is not yet met by a buffer of its own gets one beside its pin. The repair then sizes the port's
 # net, which it leaves alone while a port drives it (presetn reached its synchronizers with a 1.4 ns slew).
-proc library_buffer {cell_name} {
-    set cell [lindex [get_lib_cells -quiet */$cell_name] 0]
-    return [expr {$cell ne "" && [get_property $cell is_buffer]}]
-}
-
 set block [ord::get_db_block]
 set port_buffers 0
 foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
@@ -111,11 +106,173 @@ foreach entry $sram_clocks {
 # The SDC is read again with the tree built, so port budgets count from the real mean arrival.
 read_func_sdc
 estimate_parasitics -placement
+report_corners 4_0_tree $corners
+
+# CLOCK NETWORK
+proc clock_cell {inst} {
+    set master [[$inst getMaster] getName]
+    if {[library_buffer $master]} { return 1 }
+    set cell [lindex [get_lib_cells -quiet */$master] 0]
+    if {$cell ne "" && [get_property $cell is_inverter]} { return 1 }
+    return [string match sg13g2_*lgcp_* $master]
+}
+
+# Every net from the clock ports through buffers, inverters and clock gates
+proc clock_network_nets {} {
+    set block [ord::get_db_block]
+    set queue {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set bterm [$block findBTerm [get_full_name $source]]
+            if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} { lappend queue [$bterm getNet] }
+        }
+    }
+    set found {}
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[dict exists $found [$net getId]]} continue
+        dict set found [$net getId] $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![clock_cell [$iterm getInst]]} continue
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+            }
+        }
+    }
+    return [dict values $found]
+}
+
+proc sta_pin {iterm} {
+    return [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc pin_slew {pin} {
+    return [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+}
+
+proc iterm_location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+    return [list $x $y]
+}
+
+proc centroid_microns {iterms} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        lassign [iterm_location $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $iterms]
+    return [list [ord::dbu_to_microns [expr {round($sum_x / $count)}]] [ord::dbu_to_microns [expr {round($sum_y / $count)}]]]
+}
+
+proc worst_clock_sink_slew {} {
+    set slews [lmap pin [all_registers -clock_pins] {list [get_full_name $pin] [pin_slew $pin]}]
+    set slews [lsort -real -decreasing -index 1 $slews]
+    return [join [lmap entry [lrange $slews 0 4] {format "%s %.3f" {*}$entry}] ", "]
+}
+
+# CLOCK LEAVES
+# The tree builder clusters only nets of more than 200 sinks, so the free-running register tree and the spare flops
+# hang on leaves up to 300 um across, and their routed wires gave up to 360 ps of slew at the typical corner. Register
+# clock pins whose estimated slew is over the limit get a buffer of their own beside them, shared with the late pins
+# of the same net within the given radius. The estimate reads about two thirds of the routed slew, hence the margin.
+proc repair_clock_leaves {limit radius buffer_cell} {
+    set radius_dbu [ord::microns_to_dbu $radius]
+    set added 0
+    global clock_leaf_buffers
+    foreach net [clock_network_nets] {
+        if {[$net getFirstOutput] eq "NULL"} continue
+        set late {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [clock_cell [$iterm getInst]] || [[$iterm getInst] isBlock]} continue
+            set pin [sta_pin $iterm]
+            if {$pin eq "" || [pin_slew $pin] <= $limit} continue
+            lappend late $iterm
+        }
+        while {[llength $late]} {
+            set late [lassign $late seed]
+            lassign [iterm_location $seed] seed_x seed_y
+            set group [list $seed]
+            set rest {}
+            foreach iterm $late {
+                lassign [iterm_location $iterm] x y
+                if {[llength $group] < 8 && abs($x - $seed_x) + abs($y - $seed_y) <= $radius_dbu} {
+                    lappend group $iterm
+                } else {
+                    lappend rest $iterm
+                }
+            }
+            set late $rest
+            insert_buffer -buffer_cell $buffer_cell -net [$net getName] \
+                -load_pins [lmap iterm $group {sta_pin $iterm}] -location [centroid_microns $group] \
+                -buffer_name clock_leaf_buffer_$clock_leaf_buffers -net_name clock_leaf_net_$clock_leaf_buffers
+            incr clock_leaf_buffers
+            incr added
+        }
+    }
+    return $added
+}
+
+# CLOCK FANOUT
+# Liberty's fanout limit of 8 holds on the clock nets too. Below short H-tree branches the builder leaves the root
+# buffer driving every leaf (32 on hclk), so each such net's loads are split into groups by position, each behind
+# a new buffer, which adds one level to that tree alone.
+proc split_clock_fanout {limit buffer_cell} {
+    set added 0
+    global clock_fanout_buffers
+    foreach net [clock_network_nets] {
+        if {[$net getFirstOutput] eq "NULL"} continue
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $::env(ANTENNA_CELL)} {
+                lappend loads $iterm
+            }
+        }
+        set count [llength $loads]
+        if {$count <= $limit} continue
+        set xs [lmap iterm $loads {lindex [iterm_location $iterm] 0}]
+        set ys [lmap iterm $loads {lindex [iterm_location $iterm] 1}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set sorted [lsort -integer -index 1 [lmap iterm $loads {list $iterm [lindex [iterm_location $iterm] $axis]}]]
+        set groups [expr {min($limit, ($count + $limit - 1) / $limit)}]
+        set size [expr {($count + $groups - 1) / $groups}]
+        for {set start 0} {$start < $count} {incr start $size} {
+            set group [lmap entry [lrange $sorted $start [expr {$start + $size - 1}]] {lindex $entry 0}]
+            insert_buffer -buffer_cell $buffer_cell -net [$net getName] \
+                -load_pins [lmap iterm $group {sta_pin $iterm}] -location [centroid_microns $group] \
+                -buffer_name clock_fanout_buffer_$clock_fanout_buffers -net_name clock_fanout_net_$clock_fanout_buffers
+            incr clock_fanout_buffers
+            incr added
+        }
+        puts "[$net getName]: $count loads split into $groups groups"
+    }
+    return $added
+}
+
+set clock_leaf_buffers 0
+set clock_fanout_buffers 0
+puts "worst clock pin slews before leaf repair: [worst_clock_sink_slew]"
+for {set round 1} {$round <= 2} {incr round} {
+    puts "clock leaf buffers added in round $round:\
+        [repair_clock_leaves $::env(CLOCK_SINK_SLEW) $::env(CLOCK_LEAF_RADIUS) $::env(CLOCK_LEAF_BUFFER)]"
+    estimate_parasitics -placement
+}
+for {set round 1} {$round <= 3} {incr round} {
+    set added [split_clock_fanout 8 $::env(CLOCK_TREE_BUFFER)]
+    puts "clock fanout buffers added in round $round: $added"
+    if {$added == 0} break
+}
+estimate_parasitics -placement
+puts "worst clock pin slews after leaf repair: [worst_clock_sink_slew]"
 report_corners 4_1_tree $corners
 
 # SRAM CLOCK BALANCE
 # The read registers sit behind clock gates, so they are clocked later than any leaf of the SRAM's own net.
 # Buffers in front of each SRAM clock pin bring it to within 50 ps of their mean arrival, as the read budget assumes.
+# The leaf repair leaves the SRAM pins to this step, which always puts a first buffer at a pin with a slow edge.
 # A stage is added only while the read data keeps 0.25 ns of setup slack: the curve tables feed the sort logic in
 # the same cycle, and delaying their clock in full would cost that path 0.5 ns.
 proc read_slack {inst} {
@@ -141,7 +298,8 @@ foreach entry $sram_clocks {
     lassign [$iterm getAvgXY] found pin_x pin_y
     set location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]]
     set stages 0
-    while {$stages < 12 && [get_property $pin arrival_max_rise] < $target - 0.05 && [read_slack $inst] > 0.25} {
+    while {$stages < 12 && ([get_property $pin arrival_max_rise] < $target - 0.05 && [read_slack $inst] > 0.25
+                            || $stages == 0 && [pin_slew $pin] > $::env(CLOCK_SINK_SLEW))} {
         incr stages
         insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -net [get_full_name [get_nets -of_objects $pin]] \
             -load_pins $pin -location $location \

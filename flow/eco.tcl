@@ -32,6 +32,10 @@ proc repair_step {} {
     }
     report_corners 5_3_eco_before $corners
 
+    # Slew and capacitance are repaired on the extracted wires, which the global routes read short
+    repair_design -slew_margin 10 -cap_margin 10 -verbose
+    report_corners 5_3_eco_electrical $corners
+
     # Setup is mended by sizing and pin swaps only. On a routed database the rebuffering and unbuffering moves
     # build their trees from stale global routes and stop the resizer (RSZ-0074) or crash it. Hold buffers are free.
     repair_timing \

@@ -7,6 +7,15 @@ proc global_step {} {
     global corners
     load_stage $::env(FLOW_DIR)/4_cts.odb $corners
 
+    # PORT REGISTER CLOCKS
+    # Routed clock wires detour around the banks, which left the bank 4 enable registers 0.8 ns after the mean
+    # arrival, against 0.3 ns in the estimate. Port registers later than the mean by 0.15 ns in the estimate get their
+    # clock gate moved up the tree, to an earlier net within 500 um. This is done before routing, because the
+    # estimator refuses to continue on nets that were removed under global routes (EST-0104).
+    estimate_parasitics -placement
+    puts "clock gates moved for port registers: [pull_in_port_registers 0.15 500]"
+    estimate_parasitics -placement
+
     # Metal2 carries the pin access, so it gets most of the reserve.
     set_global_routing_layer_adjustment Metal2 0.65
     set_global_routing_layer_adjustment Metal3 0.5
@@ -21,13 +30,16 @@ proc global_step {} {
     estimate_parasitics -global_routing
     report_corners 5_1_grt_routed $corners
 
+
     # REPAIR ON ROUTED PARASITICS
     # The repaired nets are routed again after legalization, and their new routes can undo part of the repair
     # (one pass ended at 0.00 ns in the resizer and at -0.95 ns once rerouted), so up to three passes are made.
-    repair_design -verbose
+    # Long nets came out of detailed routing with up to half again the capacitance that the global routes gave
+    # (banks/fanout4716 at 310 and 476 fF), so slew and capacitance are repaired with margin before every pass.
     for {set pass 1} {$pass <= 3} {incr pass} {
+        repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN) -verbose
         repair_timing \
-            -setup_margin $::env(SETUP_SLACK_MARGIN) \
+            -setup_margin $::env(ROUTE_SETUP_MARGIN) \
             -hold_margin $::env(HOLD_SLACK_MARGIN) \
             -repair_tns 100 \
             -verbose
@@ -37,8 +49,15 @@ proc global_step {} {
             -congestion_report_file $::env(REPORT_DIR)/5_1_congestion_repair.rpt
         estimate_parasitics -global_routing
         report_corners 5_1_grt_pass_$pass $corners
-        if {[slack_ns slow max] > -0.05 && [slack_ns fast min] > 0} break
+        if {[slack_ns slow max] > $::env(ROUTE_SETUP_MARGIN) && [slack_ns fast min] > 0} break
     }
+
+    # The last pass's new routes are checked once more
+    global_route -start_incremental
+    repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN) -verbose
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/5_1_congestion_repair.rpt
+    estimate_parasitics -global_routing
 
     # ANTENNAS
     repair_antennas $::env(ANTENNA_CELL) -iterations 5 -ratio_margin 20
