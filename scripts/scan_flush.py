@@ -82,6 +82,8 @@ def read_chains(path):
         if not match:
             raise CheckError(f"{path}:{number}: cannot read '{line.strip()}'")
         index, clock, length, first, last = match.groups()
+        # The database writes brackets escaped, the netlist as plain characters of an escaped identifier
+        first, last = (name.replace("\\[", "[").replace("\\]", "]") for name in (first, last))
         chains.append({"name": f"{index} ({clock})", "in": int(index), "out": int(index), "length": int(length),
                        "first": first, "last": last})
         if int(length) < 1:

@@ -1,0 +1,102 @@
+Runs
+====
+
+Slow-corner setup and fast-corner hold with 5% derates and the specification's
+uncertainties. Placed figures use ideal clocks and placement parasitics, routed
+figures come from the sign-off command's own extraction unless marked as the
+flow's. DRC counts are the router's markers after detailed route. Area is the
+standard-cell area with spares, without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - first placement, 17 knots
+     - f86a995
+     - placed
+     - -0.285
+     - -3.059
+     - -0.291 (fast, before tree)
+     - 0
+     - not routed
+     - 725,657
+     - 02
+   * - east-region fences, 17 knots
+     - f86a995
+     - placed
+     - -0.100
+     - -0.276
+     - -0.291 (fast, before tree)
+     - 0
+     - not routed
+     - 725,657
+     - 02
+   * - 9 knots, plan growth factors
+     - cd115d6
+     - placed
+     - +0.015
+     - 0
+     - -0.290 (fast, before tree)
+     - 0
+     - not routed
+     - 611,413 logic
+     - 03
+   * - 9 knots, fixed outline
+     - 83db205
+     - placed
+     - +0.023
+     - 0
+     - -0.292 (fast, before tree)
+     - 0
+     - not routed
+     - 611,413 logic
+     - 03
+   * - first route and sign-off
+     - 1d3bd84
+     - routed, GDS
+     - -2.052
+     - -73.02
+     - -0.081
+     - 0
+     - 0
+     - 772,520
+     - 04
+   * - lane regions
+     - ccd0fbc
+     - placed
+     - -0.009
+     - -0.020
+     - -0.292 (fast, before tree)
+     - 0
+     - not routed
+     - see 05
+     - 05
+   * - clean checkout, make signoff
+     - ccd0fbc
+     - routed, GDS, sign-off
+     - -1.094
+     - -19.16
+     - met
+     - 0
+     - 0
+     - see 06
+     - 06
+   * - repaired back end, before ECO
+     - ab65a8c
+     - routed
+     - -1.450
+     - -7.49
+     - -0.022
+     - 0
+     - 0
+     - see 05
+     - 05
