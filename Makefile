@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/unimak_cse.toml
 JOBS ?= 8
 
-.PHONY: all check-model cases cases-check bench ci signoff handoff clean check-global-place check-global-place-fails
+.PHONY: all check-model cases cases-check bench ci signoff handoff clean check-global-place check-global-place-fails run-pictures
 
 all: handoff
 
@@ -57,6 +57,12 @@ signoff: finish views
 	exit $$status
 
 handoff: finish views
+
+# RUN PICTURES
+# The committed pictures are the flow's own, the routed one reduced to 1,000 pixels across
+run-pictures: finish flow-report
+	convert build/backend/reports/6_final.png -resize 1000x -colors 128 runs/route_final.png
+	cp build/flow/8_place_units.png runs/place_units.png
 
 # CONTINUOUS INTEGRATION
 ci: check-model cases-check

@@ -8,32 +8,44 @@ limiter and piecewise-linear output curves. Tables load over AHB-Lite. The
 block is hardened flat on IHP SG13G2 as `unimak_cse`, with spare cells for a
 metal-only respin (stepping A1).
 
-![placed layout](runs/place_units.png)
+![routed layout](runs/route_final.png)
 
-The picture is the placed database of commit 83db205: banks 0 and 1 at the
-north, 2 and 3 at the south, bank 4 in the band, the curve tables at the west
-end and the output side in the east region. Colours mark the units.
+The picture is the routed database of commit ab65a8c: banks 0 and 1 at the
+north, 2 and 3 at the south, bank 4 in the band with the ink lanes above and
+below it, the curve tables at the west end and the output side and AHB port in
+the east region.
 
 ## Status
 
-The design is **not signed off**. The RTL, bench and flow through routing are
-in place, and the misses of the last whole sign-off run stand in
-`signoff/pending`.
+The design is **not signed off**. The whole sign-off run on the repaired
+database (back end of commit ab65a8c, run recorded in `runs/signoff.csv`)
+ends with these misses, each listed in `signoff/pending` with its cause:
+setup -0.250 ns on 3 endpoints, 5 pins over the capacitance limit, 7
+`scan_out` ports without a buffer of their own, and 8 clock pins over 150 ps
+at the typical corner. Hold, port skew, gatesim, equivalence, crossings,
+routing, antennas, IR drop and power pass there. RTL freeze is not declared
+yet, because the table port's select paths call for one more RTL change
+(`runs/05_lanes_and_repair.rst`). A0 is the only stepping built. A1 has no
+patch yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | at least 108 Mpixel/s | 114.94 Mpixel/s | bench `test=workload`, commit 1fd1480 |
-| line rate | at least 45,000 lines/s | 47,890 lines/s | bench `test=workload`, commit 1fd1480 |
-| latency | at most 16 pclk cycles | 14 cycles | bench `test=workload`, commit 1fd1480 |
-| bench, coverage, mutants | all runs pass, 90% lines and branches, 85%/70% mutants | 11 runs pass, 99.2% lines and branches, 30/30 and 20/20 | `signoff --only bench,coverage,mutants`, commit 1fd1480 |
-| pclk setup, slow corner | 8.70 ns, 0.26 ns uncertainty, 5% OCV | placed +0.023 ns (ideal clocks); routed -2.05 ns | placement report and first sign-off run, commit 1d3bd84 |
-| hold, fast corner | 50 ps uncertainty | routed -0.081 ns | first sign-off run |
-| utilization | 56% with spares | 56.4% placed | `make check-floorplan`, commit 83db205 |
-| aspect | near 1.6:1 | 2078.40 x 1300.32 um, 1.598 | floorplan, commit 83db205 |
-| spares | 3% of cell area, every cell within 75 um | 3.27%, reach met | flow spare report, commit 83db205 |
-| A1 reserve | 2.5 ns slack, linear register to output buffer | 7.437 ns (placed) | placement report, commit 1d3bd84 |
-| static IR drop | under 3% per rail | see `runs/` | first sign-off run |
-| DRC, LVS | no marker, every pin matched | see `runs/` | first sign-off run |
+| throughput | at least 108 Mpixel/s | 114.94 Mpixel/s | bench `test=workload`, commit 1fd1480 and later |
+| line rate | at least 45,000 lines/s | 47,890 lines/s | bench `test=workload` |
+| latency | at most 16 pclk cycles | 14 cycles | bench `test=workload` |
+| bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 11 runs pass, 99.2% lines and branches, 30 of 30 and 20 of 20 | `signoff --only bench,coverage,mutants`, commit 1fd1480 |
+| pclk setup, slow corner | 8.70 ns with 0.26 ns uncertainty and 5% OCV | -0.250 ns (3 endpoints) | sign-off, ab65a8c database |
+| hold, every corner | 50 ps uncertainty | met | sign-off, ab65a8c database |
+| utilization | 56% with spares | 56.4% placed, 60.5% routed | floorplan check, commit 83db205 and later; first sign-off run |
+| outline | near 1.6:1 | core 2078.40 x 1300.32 um (1.598) | floorplan, commit 83db205 |
+| spares | 3% of cell area, every cell within 75 um | 3.27% placed; 2.62% and 81.7 um on the final database | flow spare report; `make check-spares` |
+| A1 reserve | 2.5 ns slack, linear register to output buffer | 7.471 ns placed | placement report, commit ccd0fbc |
+| static IR drop | under 3% per rail | 0.062% | first sign-off run, commit 1d3bd84 |
+| routing layers | signals Metal1 to Metal5, nothing on TopMetal2 | met | sign-off routing; `make check-tm2` |
+| scan | full scan, chains of at most 250 flops | 17 chains, 3,714 cells, longest 225, all flushed | `scripts/scan_flush.py` on the clean-checkout netlist |
+| DRC, LVS | no marker, every pin matched | LVS passes; DRC see `runs/06_clean_and_final.rst` | sign-off runs |
+
+Run records and the run table are in `runs/`.
 
 ## Layout of the repository
 
