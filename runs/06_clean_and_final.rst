@@ -56,8 +56,14 @@ on its final database with ``--record``::
     fail port_buffers: 7 ports meet logic with no buffer or pad between: scan_out[10], ...
     fail slew/func/typ_1p20V_25C: 234.5 ps (at most 150), banks/g_bank[4].captured[54]$_DFF_P_/CLK; 8 of 3714 pins over
 
-Hold is met at every corner and mode, and port skew is within its limit.
-Each remaining miss stands in ``signoff/pending`` with its cause.
+Hold is met at every corner and mode (worst +0.040 ns), and port skew is
+within its limit. The other 26 checks pass, drc (main, front-end and well
+decks, without the extra rules) and lvs among them. Static IR drop is 0.081%,
+power 13.09 mW on the workload at typical, and utilization 60.1% of the core.
+The verdict was ``SIGNOFF FAIL``, since the pending list was written during
+the run. Each remaining miss stands in ``signoff/pending`` with its cause, and
+a rerun of slack, electrical and clocks against that list shows all three
+OPEN.
 
 .. list-table:: Before and after
    :header-rows: 1

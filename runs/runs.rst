@@ -100,3 +100,13 @@ standard-cell area with spares, without macros.
      - 0
      - see 05
      - 05
+   * - repaired back end with ECO, whole sign-off
+     - ab65a8c
+     - routed, GDS, views, sign-off
+     - -0.250
+     - -0.309
+     - +0.040
+     - 0
+     - 0
+     - 762,581
+     - 06

@@ -23,7 +23,7 @@ ends with these misses, each listed in `signoff/pending` with its cause:
 setup -0.250 ns on 3 endpoints, 5 pins over the capacitance limit, 7
 `scan_out` ports without a buffer of their own, and 8 clock pins over 150 ps
 at the typical corner. Hold, port skew, gatesim, equivalence, crossings,
-routing, antennas, IR drop and power pass there. RTL freeze is not declared
+routing, antennas, IR drop, power, DRC and LVS pass there (26 checks). RTL freeze is not declared
 yet, because the table port's select paths call for one more RTL change
 (`runs/05_lanes_and_repair.rst`). A0 is the only stepping built. A1 has no
 patch yet.
@@ -36,14 +36,15 @@ patch yet.
 | bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 11 runs pass, 99.2% lines and branches, 30 of 30 and 20 of 20 | `signoff --only bench,coverage,mutants`, commit 1fd1480 |
 | pclk setup, slow corner | 8.70 ns with 0.26 ns uncertainty and 5% OCV | -0.250 ns (3 endpoints) | sign-off, ab65a8c database |
 | hold, every corner | 50 ps uncertainty | met | sign-off, ab65a8c database |
-| utilization | 56% with spares | 56.4% placed, 60.5% routed | floorplan check, commit 83db205 and later; first sign-off run |
+| utilization | 56% with spares | 56.4% placed, 60.1% final | floorplan check; sign-off, ab65a8c database |
 | outline | near 1.6:1 | core 2078.40 x 1300.32 um (1.598) | floorplan, commit 83db205 |
 | spares | 3% of cell area, every cell within 75 um | 3.27% placed; 2.62% and 81.7 um on the final database | flow spare report; `make check-spares` |
 | A1 reserve | 2.5 ns slack, linear register to output buffer | 7.471 ns placed | placement report, commit ccd0fbc |
-| static IR drop | under 3% per rail | 0.062% | first sign-off run, commit 1d3bd84 |
+| static IR drop | under 3% per rail | 0.081% | sign-off, ab65a8c database |
 | routing layers | signals Metal1 to Metal5, nothing on TopMetal2 | met | sign-off routing; `make check-tm2` |
 | scan | full scan, chains of at most 250 flops | 17 chains, 3,714 cells, longest 225, all flushed | `scripts/scan_flush.py` on the clean-checkout netlist |
-| DRC, LVS | no marker, every pin matched | LVS passes; DRC see `runs/06_clean_and_final.rst` | sign-off runs |
+| DRC, LVS | no marker, every pin matched | both pass (the kit's extra DRC rules left out as at a release) | sign-off, ab65a8c database |
+| power | none set | 13.09 mW on the workload at typical | sign-off, ab65a8c database |
 
 Run records and the run table are in `runs/`.
 
