@@ -56,7 +56,7 @@ module node_banks (
   logic [2:0]  table_target;
   logic [7:0]  table_entry;
   logic [63:0] table_wdata;
-  logic [2:0]  table_bank;
+  logic [4:0]  table_select;
   logic [8:0]  table_word;
   logic [2:0]  node_bank;
   logic [8:0]  node_word;
@@ -83,8 +83,15 @@ module node_banks (
     table_target <= tbl_target;
     table_entry <= tbl_index[7:0];
     table_wdata <= tbl_wdata;
-    table_bank <= node_bank;
     table_word <= node_word;
+  end
+
+  // One select flop a bank, decoded at staging, so that no decode of the bank number lies between the table
+  // sequence and a bank's gates or its read-back.
+  for (genvar b = 0; b < 5; b++) begin : g_select
+    always_ff @(posedge staging_clk) begin
+      table_select[b] <= tbl_target[2] & (node_bank == 3'(b));
+    end
   end
 
   // TABLE SEQUENCE
@@ -97,11 +104,9 @@ module node_banks (
   end
 
   logic table_node;
-  logic node_load;
   logic table_read_capture;
 
   assign table_node = table_target[2];
-  assign node_load = table_step[0] & table_node;
   assign table_read_capture = table_step[2] & ~table_write;
 
   // CURVE TABLE ACCESS
@@ -218,11 +223,11 @@ module node_banks (
     logic        ren;
     logic [63:0] dout;
 
-    assign selected = node_load & (table_bank == 3'(b));
+    assign selected = table_step[0] & table_select[b];
     assign pin_advance = address_advance | selected;
     assign data_advance = selected & table_write;
     assign enable_advance = ~prst_sync_n | selected | men | vertex_valid | address_valid;
-    assign capture_advance = read_advance | (table_read_capture & table_node & (table_bank == 3'(b)));
+    assign capture_advance = read_advance | (table_read_capture & table_select[b]);
 
     // address transport stage
     clock_gate gate_pin (
@@ -233,7 +238,7 @@ module node_banks (
     );
 
     always_ff @(posedge pin_clk) begin
-      address <= node_load ? table_word : vertex_word[b];
+      address <= selected ? table_word : vertex_word[b];
     end
 
     // write data
@@ -301,20 +306,19 @@ module node_banks (
     .gated_clk   (answer_clk)
   );
 
+  // Each bank's read-back is masked by its own select and the five are ORed, so the answer register sees no
+  // bank-number decode.
   logic [63:0] table_answer;
 
   always_comb begin
-    case (table_bank)
-      3'd0:    table_answer = bank_read[0];
-      3'd1:    table_answer = bank_read[1];
-      3'd2:    table_answer = bank_read[2];
-      3'd3:    table_answer = bank_read[3];
-      default: table_answer = bank_read[4];
-    endcase
+    table_answer = {48'd0, curve_rdata & {16{~table_node}}};
+    for (int b = 0; b < 5; b++) begin
+      table_answer = table_answer | (bank_read[b] & {64{table_select[b]}});
+    end
   end
 
   always_ff @(posedge answer_clk) begin
-    tbl_rdata <= table_node ? table_answer : {48'd0, curve_rdata};
+    tbl_rdata <= table_answer;
   end
 
 endmodule
