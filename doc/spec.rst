@@ -595,7 +595,13 @@ pipeline valids are cleared asynchronously by prst_n, so this condition
 reaches the decision through a two-flop synchronizer, and a reset near a clock
 edge cannot start a table access. The table port and the pipeline therefore
 never use an SRAM in the same cycle. The datapath answers with tbl_done after
-a fixed latency of its choosing. Writes to LIMIT and the knots obey the same
+a fixed latency of its choosing: ``node_banks`` stages the request, loads the
+pins, accesses the array, captures the read data at the pins and registers the
+answer. At staging it decodes the node's bank into one select flop for each
+bank. That flop alone enables the bank's address, data, enable and capture
+gates, and masks the bank's read data into an AND-OR that feeds the answer
+register, so no decode of the bank number lies on a path across the die.
+Writes to LIMIT and the knots obey the same
 rule, because a change in the middle of a page would give inconsistent
 pixels. The rules seen at the bus are given in *Unimak-CSE interface*,
 section Accesses while pixels flow.

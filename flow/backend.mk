@@ -22,6 +22,8 @@ CTS_BUF_DISTANCE ?= 200
 # read 238 ps where the routed layout gave 363 ps at the typical corner, against the specification's 150 ps.
 CLOCK_SINK_SLEW ?= 0.10
 CLOCK_LEAF_RADIUS ?= 50
+# The ECO judges clock pins again on the extracted wires, at the slow corner.
+ECO_CLOCK_SINK_SLEW ?= 0.15
 SETUP_SLACK_MARGIN ?= 0.0
 
 # Global routes read long nets short and paths up to 1.3 ns fast against the extracted layout, so the repair
@@ -61,10 +63,12 @@ BACKEND_ENV = \
 	CLOCK_LEAF_BUFFER=sg13g2_buf_8 \
 	CLOCK_SINK_SLEW=$(CLOCK_SINK_SLEW) \
 	CLOCK_LEAF_RADIUS=$(CLOCK_LEAF_RADIUS) \
+	ECO_CLOCK_SINK_SLEW=$(ECO_CLOCK_SINK_SLEW) \
 	SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN) \
 	ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) \
 	ROUTE_SLEW_MARGIN=$(ROUTE_SLEW_MARGIN) \
 	ROUTE_CAP_MARGIN=$(ROUTE_CAP_MARGIN) \
+	MAX_WIRE_LENGTH=$(MAX_WIRE_LENGTH) \
 	HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) \
 	ANTENNA_CELL=sg13g2_antennanp \
 	FILL_CELLS="sg13g2_fill_2 sg13g2_fill_1"
@@ -83,7 +87,7 @@ $(BACKEND_DIR)/reports $(BACKEND_DIR)/logs $(BACKEND_VIEWS_DIR):
 	mkdir -p $@
 
 # STAGES
-$(BACKEND_FLOW_DIR)/4_cts.odb: $(BACKEND_FLOW_DIR)/$(BACKEND_PLACE_STAGE).odb flow/cts.tcl $(BACKEND_SCRIPTS) \
+$(BACKEND_FLOW_DIR)/4_cts.odb: $(BACKEND_FLOW_DIR)/$(BACKEND_PLACE_STAGE).odb flow/cts.tcl flow/clock_repair.tcl $(BACKEND_SCRIPTS) \
 		| $(BACKEND_DIR)/reports $(BACKEND_DIR)/logs
 	$(BACKEND_OPENROAD) -log $(BACKEND_DIR)/logs/4_cts.log flow/cts.tcl
 
@@ -93,7 +97,7 @@ $(BACKEND_FLOW_DIR)/5_1_grt.odb: $(BACKEND_FLOW_DIR)/4_cts.odb flow/route.tcl $(
 $(BACKEND_FLOW_DIR)/5_2_route.odb: $(BACKEND_FLOW_DIR)/5_1_grt.odb
 	ROUTE_STEP=detailed $(BACKEND_OPENROAD) -log $(BACKEND_DIR)/logs/5_2_route.log flow/route.tcl
 
-$(BACKEND_FLOW_DIR)/5_3_eco.odb: $(BACKEND_FLOW_DIR)/5_2_route.odb flow/eco.tcl $(BACKEND_SCRIPTS)
+$(BACKEND_FLOW_DIR)/5_3_eco.odb: $(BACKEND_FLOW_DIR)/5_2_route.odb flow/eco.tcl flow/clock_repair.tcl $(BACKEND_SCRIPTS)
 	ECO_STEP=extract $(BACKEND_OPENROAD) -log $(BACKEND_DIR)/logs/5_3_eco_extract.log flow/eco.tcl
 	ECO_STEP=repair $(BACKEND_OPENROAD) -log $(BACKEND_DIR)/logs/5_3_eco.log flow/eco.tcl
 

@@ -33,8 +33,20 @@ proc repair_step {} {
     report_corners 5_3_eco_before $corners
 
     # Slew and capacitance are repaired on the extracted wires, which the global routes read short
-    repair_design -slew_margin 10 -cap_margin 10 -verbose
+    repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $::env(MAX_WIRE_LENGTH) -verbose
     report_corners 5_3_eco_electrical $corners
+
+    # Clock pins are judged again on the extracted wires, which the tree stage could only estimate: a pin over the
+    # limit gets a leaf buffer beside it. The limit is the slow corner's, where the worst clock pin of the ab65a8c
+    # database read 0.285 ns against 0.2345 ns at the typical corner that the specification's 150 ps refers to
+    # (1.22 times), so 0.15 ns here stands for about 125 ps at typical.
+    source [file dirname [info script]]/clock_repair.tcl
+    set ::clock_leaf_buffers 0
+    set ::clock_fanout_buffers 0
+    puts "worst clock pin slews on the extracted wires: [worst_clock_sink_slew]"
+    puts "clock leaf buffers added by the ECO: [repair_clock_leaves $::env(ECO_CLOCK_SINK_SLEW) \
+        $::env(CLOCK_LEAF_RADIUS) $::env(CLOCK_LEAF_BUFFER) eco_clock_leaf]"
+    puts "clock fanout buffers added by the ECO: [split_clock_fanout 8 $::env(CLOCK_TREE_BUFFER) eco_clock_fanout]"
 
     # Setup is mended by sizing and pin swaps only. On a routed database the rebuffering and unbuffering moves
     # build their trees from stale global routes and stop the resizer (RSZ-0074) or crash it. Hold buffers are free.

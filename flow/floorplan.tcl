@@ -45,7 +45,7 @@ set macro_area [dict get $tied macro_area]
 # and the clock tree and hold repair are allowed another 3.5%.
 set scan_growth 0.10
 set repair_growth 0.07
-set spare_share 0.033
+set spare_share 0.041
 set target_utilization 0.56
 set planned_cells [expr {$cell_area * (1.0 + $scan_growth + $repair_growth + $spare_share)}]
 set derived_core [expr {($planned_cells + $macro_area) / $target_utilization}]

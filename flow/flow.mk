@@ -5,6 +5,10 @@ FLOW_BUILD ?= $(PROJECT_ROOT)/build/flow
 KNOTS ?= 9
 FLOW_THREADS ?= 8
 
+# Electrical repair buffers any net longer than this (um). The extracted layout reads about 0.37 fF/um on long signal
+# nets, twice the platform's placement estimate, so a flop's 300 fF limit is reached near 700 um of wire.
+MAX_WIRE_LENGTH ?= 600
+
 # CORE OUTLINE
 # Fixed at the first synthesis of the full design from its cell area. The floorplan stage prints the derivation again
 # in reports/synth_size.txt, so that a later netlist can be compared with it.
@@ -15,7 +19,7 @@ ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/ihp-sg13g2/unimak_cse/base
 ORFS_MAKE = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
   WORK_HOME=$(FLOW_BUILD)/orfs PROJECT_ROOT=$(PROJECT_ROOT) KNOTS=$(KNOTS) NUM_CORES=$(FLOW_THREADS)
 OPENROAD_STAGE = cd $(FLOW_BUILD) && mkdir -p logs reports && \
-  FLOW_BUILD=$(FLOW_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) \
+  FLOW_BUILD=$(FLOW_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) MAX_WIRE_LENGTH=$(MAX_WIRE_LENGTH) \
   QT_QPA_PLATFORM=offscreen openroad -threads $(FLOW_THREADS) -no_init -exit
 
 .PHONY: synth floorplan scan pdn global_place spares stitch place flow-report check-floorplan check-floorplan-fails

@@ -10,7 +10,7 @@ estimate_parasitics -placement
 # scan_en and test_mode reach every register, clock gate and SRAM enable, but repair_design skips a net under case
 # analysis. The case is lifted while the electrical repair buffers them, or their slew would pass through to every load.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $::env(MAX_WIRE_LENGTH)
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Only the slow corner's setup is repaired here. Hold waits for the clock tree, since the clocks are still ideal.

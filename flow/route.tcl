@@ -37,7 +37,8 @@ proc global_step {} {
     # Long nets came out of detailed routing with up to half again the capacitance that the global routes gave
     # (banks/fanout4716 at 310 and 476 fF), so slew and capacitance are repaired with margin before every pass.
     for {set pass 1} {$pass <= 3} {incr pass} {
-        repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN) -verbose
+        repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN) \
+        -max_wire_length $::env(MAX_WIRE_LENGTH) -verbose
         repair_timing \
             -setup_margin $::env(ROUTE_SETUP_MARGIN) \
             -hold_margin $::env(HOLD_SLACK_MARGIN) \
@@ -54,7 +55,8 @@ proc global_step {} {
 
     # The last pass's new routes are checked once more
     global_route -start_incremental
-    repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN) -verbose
+    repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN) \
+        -max_wire_length $::env(MAX_WIRE_LENGTH) -verbose
     detailed_placement
     global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/5_1_congestion_repair.rpt
     estimate_parasitics -global_routing

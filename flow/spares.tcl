@@ -6,14 +6,16 @@ set core [$block getCoreArea]
 
 # SPARE GROUPS
 # Group A holds a scan flop for a metal-only respin, group B the gates for decoding. The groups alternate on a staggered
-# grid whose worst distance to a group is 58.2 um. The pitch is finer than the reach needs so that the spares take
-# about 3.3% of the logic area, and every cell still out of reach gets a group of its own.
+# grid. The pitch is finer than the reach needs so that the spares take about 3.3% of the final cell area: the clock
+# tree and the hold and electrical repair made the final standard-cell area 1.25 times the placed one in the run of
+# commit ab65a8c, so the grid holds about 4.1% of the placed area. Every cell still out of reach, and every port pin
+# (where the port buffers will stand), gets a group of its own.
 set group_types {
   A {sg13g2_sdfrbp_1 sg13g2_mux2_1 sg13g2_or2_1 sg13g2_inv_1}
   B {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor4_1 sg13g2_and2_1 sg13g2_a21oi_1 sg13g2_inv_1}
 }
-set pitch_x 101.0
-set pitch_y 87.0
+set pitch_x 87.0
+set pitch_y 74.0
 set reach 75.0
 
 set macro_boxes {}
@@ -83,6 +85,10 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   lappend cell_points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+foreach bterm [$block getBTerms] {
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  if {$found && ![blocked $pin_x $pin_y]} { lappend cell_points [list $pin_x $pin_y] }
 }
 set added 0
 foreach point $cell_points {

@@ -123,7 +123,18 @@ foreach entry $chain_plan {
     }
     if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} { odb::dbNet_destroy $old_net }
   }
-  $out_bterm connect $previous
+  # The port gets a buffer of its own beside the chain's last flop, so that the chain end's functional loads and the
+  # port's load are kept apart (port_buffers).
+  set last_flop [lindex $members end]
+  set port_net_name "scan_out_port_$chain"
+  set port_only_net [odb::dbNet_create $block $port_net_name]
+  set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_out_buffer_$chain"]
+  [$port_buffer findITerm A] connect $previous
+  [$port_buffer findITerm X] connect $port_only_net
+  lassign [$last_flop getLocation] flop_x flop_y
+  $port_buffer setLocation $flop_x $flop_y
+  $port_buffer setPlacementStatus PLACED
+  $out_bterm connect $port_only_net
   puts $report [format "%-6d %-5s %6d  %s ... %s" $chain $domain [llength $members] \
     [[lindex $members 0] getName] [[lindex $members end] getName]]
 }
