@@ -75,7 +75,10 @@ proc repair_step {} {
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
     puts "ECO nets routed again: [dict size $touched]"
-    global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/5_3_eco_congestion.rpt
+    # On the routed database every old wire stays in place, so the maze router can spend an hour on a gcell that it
+    # cannot clear (seen with 1,300 rerouted nets). Its iterations are capped, and detailed routing settles what is left.
+    global_route -end_incremental -allow_congestion -congestion_iterations 10 \
+        -congestion_report_file $::env(REPORT_DIR)/5_3_eco_congestion.rpt
 
     set arguments [list \
         -output_drc $::env(REPORT_DIR)/5_3_eco_drc.rpt \

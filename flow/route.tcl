@@ -46,7 +46,7 @@ proc global_step {} {
             -verbose
         global_route -start_incremental
         detailed_placement
-        global_route -end_incremental \
+        global_route -end_incremental -allow_congestion -congestion_iterations 10 \
             -congestion_report_file $::env(REPORT_DIR)/5_1_congestion_repair.rpt
         estimate_parasitics -global_routing
         report_corners 5_1_grt_pass_$pass $corners
@@ -58,7 +58,17 @@ proc global_step {} {
     repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN) \
         -max_wire_length $::env(MAX_WIRE_LENGTH) -verbose
     detailed_placement
-    global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/5_1_congestion_repair.rpt
+    global_route -end_incremental -allow_congestion -congestion_iterations 10 \
+        -congestion_report_file $::env(REPORT_DIR)/5_1_congestion_repair.rpt
+
+    # FINAL GLOBAL ROUTE
+    # The incremental routes of the repair passes keep the earlier routes in place and can leave a gcell over
+    # capacity beside the curve tables (GRT-0232 on one gcell in a run of commit 7cc6507). All nets are routed again
+    # here, and this route must end without overflow.
+    global_route \
+        -congestion_iterations 50 \
+        -congestion_report_file $::env(REPORT_DIR)/5_1_congestion_final.rpt \
+        -verbose
     estimate_parasitics -global_routing
 
     # ANTENNAS
