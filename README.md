@@ -48,6 +48,22 @@ patch yet.
 
 Run records and the run table are in `runs/`.
 
+## RTL freeze
+
+The RTL is frozen at commit c83d7af (`runs/07_rtl_freeze.rst`). After
+freeze an RTL change needs a reason from a report, a review finding or a
+failing test.
+
+| item | at freeze |
+|---|---|
+| cells after synthesis, without synthesis buffers | 40,549 (3,597 flops) |
+| standard-cell area after synthesis | 539,040 um2 |
+| standard-cell area placed, with scan, repair and spares | 674,539 um2 |
+| macro area, nine SRAMs | 863,020 um2 |
+| core outline | 2078.40 x 1300.32 um (derived at 56%: 2081.1 x 1300.7 um) |
+| die outline | 2093.8 x 1315.4 um |
+| utilization at placement | 56.89% |
+
 ## Layout of the repository
 
 | folder | contents |
