@@ -243,7 +243,9 @@ Scan and test
 Every flop in the block is a scan flop (sg13g2_sdfrbp_1) on one of 17
 chains. Chain k runs from scan_in[k] to scan_out[k]. Chains 0 to 15 are
 clocked by pclk and chain 16 by hclk, so no chain crosses a clock domain and
-there are no lockup latches. A chain holds at most 250 flops. The flow writes
+there are no lockup latches. A chain holds at most 250 flops. Each scan_out
+port is driven by a buffer of its own (``scan_out_buffer_<k>``) placed beside
+the chain's last flop. The flow writes
 the chain list to ``reports/scan_chains.txt`` with each chain's clock, flop
 count and first and last flop.
 
@@ -278,7 +280,8 @@ Spare map
 =========
 
 Spare groups of two types are spread over the core on a staggered grid, so
-that every cell is within 75 um of a group. A flop group holds a scan flop, a
+that every cell and every port pin is within 75 um of a group. The grid is
+sized for about 3.3% of the final standard-cell area. A flop group holds a scan flop, a
 MUX2, an OR2 and an inverter with a tie-low and a tie-high. A gate group
 holds NAND2, NOR2, NOR4, AND2, A21OI and an inverter with a tie-low. The spare
 flops are clocked by pclk, reset by their own tie-high and stitched into the

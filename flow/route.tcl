@@ -21,20 +21,6 @@ proc global_step {} {
     set_global_routing_layer_adjustment Metal3 0.5
     set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
 
-    # The curve tables face each other across a 38 um channel at the west end of the band, and the repair buffers
-    # crowd it: two runs of commit 7cc6507 ended with one gcell over capacity at a table's inner pin corner
-    # (horizontal, capacity 8, usage 9). Metal3 keeps less reserve in that channel.
-    set curve_boxes [lmap inst [macro_instances] {
-        if {![string match curves/* [$inst getName]]} continue
-        $inst getBBox
-    }]
-    set channel_bottom [expr {[tcl::mathfunc::min {*}[lmap box $curve_boxes {$box yMax}]] - [ord::microns_to_dbu 10]}]
-    set channel_top [expr {[tcl::mathfunc::max {*}[lmap box $curve_boxes {$box yMin}]] + [ord::microns_to_dbu 10]}]
-    set channel_right [expr {[tcl::mathfunc::max {*}[lmap box $curve_boxes {$box xMax}]] + [ord::microns_to_dbu 60]}]
-    set channel [lmap value [list 0 $channel_bottom $channel_right $channel_top] {ord::dbu_to_microns $value}]
-    puts "curve table channel [join $channel { }] um gets a Metal3 adjustment of 0.25"
-    set_global_routing_region_adjustment $channel -layer Metal3 -adjustment 0.25
-
     pin_access
     global_route \
         -congestion_iterations 50 \
@@ -76,9 +62,13 @@ proc global_step {} {
         -congestion_report_file $::env(REPORT_DIR)/5_1_congestion_repair.rpt
 
     # FINAL GLOBAL ROUTE
-    # The incremental routes of the repair passes keep the earlier routes in place and can leave a gcell over
-    # capacity beside the curve tables (GRT-0232 on one gcell in a run of commit 7cc6507). All nets are routed again
-    # here, and this route must end without overflow.
+    # The incremental routes of the repair passes keep the earlier routes in place, and the runs of commits 7cc6507
+    # and 4972d0a ended with one gcell over capacity at a curve table's inner pin corner (GRT-0232, horizontal,
+    # capacity 8, usage 9), where the tables face each other across a 38 um channel. All nets are routed again here
+    # with Metal3 at 0.4 in place of 0.5 (a fifth more horizontal capacity on that layer), and this route must end
+    # without overflow.
+    # A region adjustment in that channel alone raised Metal3's resource from 0.29 to 8.9 million and was dropped.
+    set_global_routing_layer_adjustment Metal3 0.4
     global_route \
         -congestion_iterations 50 \
         -congestion_report_file $::env(REPORT_DIR)/5_1_congestion_final.rpt \
