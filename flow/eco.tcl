@@ -25,7 +25,7 @@ proc repair_step {} {
 
     # Nets that the repair changes fall back to placement estimates
     set before [placement_snapshot]
-    global_route -start_incremental
+    global_route -start_incremental -allow_congestion
     estimate_parasitics -placement
     foreach corner $corners {
         read_spef -corner $corner $::env(BACKEND_DIR)/eco_$corner.spef

@@ -44,7 +44,8 @@ proc global_step {} {
             -hold_margin $::env(HOLD_SLACK_MARGIN) \
             -repair_tns 100 \
             -verbose
-        global_route -start_incremental
+        # The router takes -allow_congestion from the start of an incremental route, not from its end
+        global_route -start_incremental -allow_congestion
         detailed_placement
         global_route -end_incremental -allow_congestion -congestion_iterations 10 \
             -congestion_report_file $::env(REPORT_DIR)/5_1_congestion_repair.rpt
@@ -54,7 +55,7 @@ proc global_step {} {
     }
 
     # The last pass's new routes are checked once more
-    global_route -start_incremental
+    global_route -start_incremental -allow_congestion
     repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN) \
         -max_wire_length $::env(MAX_WIRE_LENGTH) -verbose
     detailed_placement
