@@ -16,9 +16,11 @@ proc global_step {} {
     puts "clock gates moved for port registers: [pull_in_port_registers 0.15 500]"
     estimate_parasitics -placement
 
-    # Metal2 carries the pin access, so it gets most of the reserve.
+    # Metal2 carries the pin access, so it gets most of the reserve. With Metal3 at 0.5 the repair buffers left one
+    # gcell over capacity in the 38 um channel where the curve tables face each other (capacity 8, usage 9), and
+    # the full route that then had to follow cost 0.4 ns of setup. At 0.4 the repair passes stayed free of overflow.
     set_global_routing_layer_adjustment Metal2 0.65
-    set_global_routing_layer_adjustment Metal3 0.5
+    set_global_routing_layer_adjustment Metal3 0.4
     set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
 
     pin_access
@@ -54,26 +56,21 @@ proc global_step {} {
         if {[slack_ns slow max] > $::env(ROUTE_SETUP_MARGIN) && [slack_ns fast min] > 0} break
     }
 
-    # The last pass's new routes are checked once more
-    global_route -start_incremental -allow_congestion
+    # The last pass's new routes are checked once more. This incremental route is strict, and only if it ends with
+    # overflow (GRT-0232) is every net routed again, which must then end without overflow. A region adjustment
+    # over the curve-table channel was tried for this and dropped: it raised Metal3's resource from 0.29 to 8.9
+    # million in the router's report.
+    global_route -start_incremental
     repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN) \
         -max_wire_length $::env(MAX_WIRE_LENGTH) -verbose
     detailed_placement
-    global_route -end_incremental -allow_congestion -congestion_iterations 10 \
-        -congestion_report_file $::env(REPORT_DIR)/5_1_congestion_repair.rpt
-
-    # FINAL GLOBAL ROUTE
-    # The incremental routes of the repair passes keep the earlier routes in place, and the runs of commits 7cc6507
-    # and 4972d0a ended with one gcell over capacity at a curve table's inner pin corner (GRT-0232, horizontal,
-    # capacity 8, usage 9), where the tables face each other across a 38 um channel. All nets are routed again here
-    # with Metal3 at 0.4 in place of 0.5 (a fifth more horizontal capacity on that layer), and this route must end
-    # without overflow.
-    # A region adjustment in that channel alone raised Metal3's resource from 0.29 to 8.9 million and was dropped.
-    set_global_routing_layer_adjustment Metal3 0.4
-    global_route \
-        -congestion_iterations 50 \
-        -congestion_report_file $::env(REPORT_DIR)/5_1_congestion_final.rpt \
-        -verbose
+    if {[catch {global_route -end_incremental} message]} {
+        puts "incremental route ended with overflow ($message), so every net is routed again"
+        global_route \
+            -congestion_iterations 50 \
+            -congestion_report_file $::env(REPORT_DIR)/5_1_congestion_final.rpt \
+            -verbose
+    }
     estimate_parasitics -global_routing
 
     # ANTENNAS
