@@ -84,6 +84,10 @@ proc repair_step {} {
         -output_drc $::env(REPORT_DIR)/5_3_eco_drc.rpt \
         -verbose 1]
     detailed_route {*}$arguments
+
+    # The diode repair routes its nets again inside the router, which marks guides congested unless the router is
+    # told otherwise, and detailed routing then refuses them (DRT-0352 in the run of commit 27f962a).
+    grt::set_allow_congestion 1
     for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
         repair_antennas $::env(ANTENNA_CELL)
         detailed_route {*}$arguments
