@@ -85,11 +85,10 @@ proc repair_step {} {
         -verbose 1]
     detailed_route {*}$arguments
 
-    # The diode repair routes its nets again inside the router, which marks guides congested unless the router is
-    # told otherwise, and detailed routing then refuses them (DRT-0352 in the run of commit 27f962a).
-    grt::set_allow_congestion 1
+    # The diode repair routes its nets again in the global router, which marks the guides congested unless told
+    # otherwise, and detailed routing then refuses them (DRT-0352 in the runs of commits 27f962a and 6e6f4a9).
     for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-        repair_antennas $::env(ANTENNA_CELL)
+        repair_antennas $::env(ANTENNA_CELL) -allow_congestion
         detailed_route {*}$arguments
     }
     if {![design_is_routed]} { error "unrouted nets remain after the ECO" }
