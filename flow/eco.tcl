@@ -1,13 +1,15 @@
 source [file dirname [info script]]/backend.tcl
 
 set corners {slow fast}
+set eco_input $::env(ECO_INPUT)
+set eco_output $::env(ECO_OUTPUT)
 
 # PARASITICS OF THE ROUTED DATABASE
 # Extraction runs in a session of its own, because it drops the router's patches from the database.
 proc extract_step {} {
-    global corners
-    read_db $::env(FLOW_DIR)/5_2_route.odb
-    extract_corners $::env(BACKEND_DIR)/eco_typ.spef $corners
+    global corners eco_input eco_output
+    read_db $::env(FLOW_DIR)/$eco_input.odb
+    extract_corners $::env(BACKEND_DIR)/${eco_output}_typ.spef $corners
 }
 
 # SIZING AND BUFFERING
@@ -20,21 +22,21 @@ proc placement_snapshot {} {
 }
 
 proc repair_step {} {
-    global corners
-    load_stage $::env(FLOW_DIR)/5_2_route.odb $corners
+    global corners eco_input eco_output
+    load_stage $::env(FLOW_DIR)/$eco_input.odb $corners
 
     # Nets that the repair changes fall back to placement estimates
     set before [placement_snapshot]
     global_route -start_incremental -allow_congestion
     estimate_parasitics -placement
     foreach corner $corners {
-        read_spef -corner $corner $::env(BACKEND_DIR)/eco_$corner.spef
+        read_spef -corner $corner $::env(BACKEND_DIR)/${eco_output}_$corner.spef
     }
-    report_corners 5_3_eco_before $corners
+    report_corners ${eco_output}_before $corners
 
     # Slew and capacitance are repaired on the extracted wires, which the global routes read short
     repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $::env(MAX_WIRE_LENGTH) -verbose
-    report_corners 5_3_eco_electrical $corners
+    report_corners ${eco_output}_electrical $corners
 
     # Clock pins are judged again on the extracted wires, which the tree stage could only estimate: a pin over the
     # limit gets a leaf buffer beside it. The limit is the slow corner's, where the worst clock pin of the ab65a8c
@@ -45,8 +47,8 @@ proc repair_step {} {
     set ::clock_fanout_buffers 0
     puts "worst clock pin slews on the extracted wires: [worst_clock_sink_slew]"
     puts "clock leaf buffers added by the ECO: [repair_clock_leaves $::env(ECO_CLOCK_SINK_SLEW) \
-        $::env(CLOCK_LEAF_RADIUS) $::env(CLOCK_LEAF_BUFFER) eco_clock_leaf]"
-    puts "clock fanout buffers added by the ECO: [split_clock_fanout 8 $::env(CLOCK_TREE_BUFFER) eco_clock_fanout]"
+        $::env(CLOCK_LEAF_RADIUS) $::env(CLOCK_LEAF_BUFFER) $::env(ECO_NAME)_clock_leaf]"
+    puts "clock fanout buffers added by the ECO: [split_clock_fanout 8 $::env(CLOCK_TREE_BUFFER) $::env(ECO_NAME)_clock_fanout]"
 
     # Setup is mended by sizing and pin swaps only. On a routed database the rebuffering and unbuffering moves
     # build their trees from stale global routes and stop the resizer (RSZ-0074) or crash it. Hold buffers are free.
@@ -57,7 +59,7 @@ proc repair_step {} {
         -repair_tns 100 \
         -verbose
     detailed_placement
-    report_corners 5_3_eco_repaired $corners
+    report_corners ${eco_output}_repaired $corners
 
     # Only the nets of new, resized or moved cells lose their wires and are routed again.
     set touched {}
@@ -78,10 +80,10 @@ proc repair_step {} {
     # On the routed database every old wire stays in place, so the maze router can spend an hour on a gcell that it
     # cannot clear (seen with 1,300 rerouted nets). Its iterations are capped, and detailed routing settles what is left.
     global_route -end_incremental -allow_congestion -congestion_iterations 10 \
-        -congestion_report_file $::env(REPORT_DIR)/5_3_eco_congestion.rpt
+        -congestion_report_file $::env(REPORT_DIR)/${eco_output}_congestion.rpt
 
     set arguments [list \
-        -output_drc $::env(REPORT_DIR)/5_3_eco_drc.rpt \
+        -output_drc $::env(REPORT_DIR)/${eco_output}_drc.rpt \
         -verbose 1]
     detailed_route {*}$arguments
 
@@ -93,7 +95,7 @@ proc repair_step {} {
     }
     if {![design_is_routed]} { error "unrouted nets remain after the ECO" }
 
-    write_stage 5_3_eco
+    write_stage $eco_output
 }
 
 switch $::env(ECO_STEP) {
