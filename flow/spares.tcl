@@ -86,13 +86,19 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   lappend cell_points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+# Port buffers are placed at their pins after this stage and legalized inside the core, so a pin is held to a reach
+# 20 um shorter (a port buffer stood 78.4 um from a group in the run of commit ad2839b)
+set port_reach [expr {$reach - 20.0}]
 foreach bterm [$block getBTerms] {
   lassign [$bterm getFirstPinLocation] found pin_x pin_y
-  if {$found && ![blocked $pin_x $pin_y]} { lappend cell_points [list $pin_x $pin_y] }
+  if {$found && ![blocked $pin_x $pin_y]} { lappend cell_points [list $pin_x $pin_y $port_reach] }
 }
 set added 0
 foreach point $cell_points {
-  if {[nearest_distance {*}$point $bins] <= $reach} continue
+  lassign $point point_x point_y point_reach
+  if {$point_reach eq ""} { set point_reach $reach }
+  if {[nearest_distance $point_x $point_y $bins] <= $point_reach} continue
+  set point [list $point_x $point_y]
   set site [list {*}$point [expr {$added % 2 ? "B" : "A"}]]
   lappend sites $site
   dict lappend bins [bin_key {*}$point] $site
