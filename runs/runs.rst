@@ -110,3 +110,23 @@ standard-cell area with spares, without macros.
      - 0
      - 762,581
      - 06
+   * - clean checkout after freeze, one ECO round
+     - ad2839b, ECO of f37d0a6
+     - routed, GDS, views, sign-off
+     - -0.077
+     - -0.151
+     - -0.025
+     - 0
+     - 0
+     - 790,402
+     - 08
+   * - second ECO round
+     - d8a0cf4
+     - routed, GDS, views, sign-off
+     - +0.037
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 790,719
+     - 08

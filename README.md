@@ -10,41 +10,54 @@ metal-only respin (stepping A1).
 
 ![routed layout](runs/route_final.png)
 
-The picture is the routed database of commit ab65a8c: banks 0 and 1 at the
-north, 2 and 3 at the south, bank 4 in the band with the ink lanes above and
-below it, the curve tables at the west end and the output side and AHB port in
-the east region.
+The picture is the final routed database of the clean-checkout run
+(`runs/08_clean_signoff.rst`, back end of commit d8a0cf4): banks 0 and 1 at
+the north, 2 and 3 at the south, bank 4 in the band with the ink lanes above
+and below it, the curve tables at the west end and the output side and AHB
+port in the east region.
 
 ## Status
 
-The design is **not signed off**. The whole sign-off run on the repaired
-database (back end of commit ab65a8c, run recorded in `runs/signoff.csv`)
-ends with these misses, each listed in `signoff/pending` with its cause:
-setup -0.250 ns on 3 endpoints, 5 pins over the capacitance limit, 7
-`scan_out` ports without a buffer of their own, and 8 clock pins over 150 ps
-at the typical corner. Hold, port skew, gatesim, equivalence, crossings,
-routing, antennas, IR drop, power, DRC and LVS pass there (26 checks). RTL freeze is not declared
-yet, because the table port's select paths call for one more RTL change
-(`runs/05_lanes_and_repair.rst`). A0 is the only stepping built. A1 has no
+The design is **not signed off**, because two of the project's own checks
+still miss. RTL is frozen (below). `make signoff` from a fresh clone rebuilt
+every stage to GDS, and with the second ECO round every check of the
+sign-off command passes on that database: setup, hold, electrical, clocks,
+port skew, gatesim, equivalence, crossings, routing, antennas, IR drop,
+power, DRC and LVS. The command's verdict on that database, with the
+pending list below, is `SIGNOFF PASS` (`runs/08_clean_signoff.rst`, figures
+in `runs/signoff.csv`). What stays open are two of the project's own checks,
+listed in `signoff/pending`:
+
+- spare reach: one port buffer is 78.4 um from a spare group (limit 75 um).
+  The fix is in the flow from commit fcbd609 and has not yet been through
+  the back end.
+- utilization: 56.94% at placement as planned, 61.2% of the core on the
+  final database.
+
+The sign-off command's DRC ran without the kit's extra rules and without a
+density check (its own notes). A0 is the only stepping built. A1 has no
 patch yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | at least 108 Mpixel/s | 114.94 Mpixel/s | bench `test=workload`, commit 1fd1480 and later |
+| throughput | at least 108 Mpixel/s | 114.94 Mpixel/s | bench `test=workload`, sign-off of the d8a0cf4 database |
 | line rate | at least 45,000 lines/s | 47,890 lines/s | bench `test=workload` |
 | latency | at most 16 pclk cycles | 14 cycles | bench `test=workload` |
-| bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 11 runs pass, 99.2% lines and branches, 30 of 30 and 20 of 20 | `signoff --only bench,coverage,mutants`, commit 1fd1480 |
-| pclk setup, slow corner | 8.70 ns with 0.26 ns uncertainty and 5% OCV | -0.250 ns (3 endpoints) | sign-off, ab65a8c database |
-| hold, every corner | 50 ps uncertainty | met | sign-off, ab65a8c database |
-| utilization | 56% with spares | 56.4% placed, 60.1% final | floorplan check; sign-off, ab65a8c database |
+| bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 11 runs pass, 99.2% lines and branches, 30 of 30 and 20 of 20 | `signoff --only lock,design,bench,coverage,mutants`, commit c83d7af |
+| pclk setup, slow corner | 8.70 ns with 0.26 ns uncertainty and 5% OCV | +0.037 ns | sign-off, d8a0cf4 database |
+| hold, every corner | 50 ps uncertainty | +0.056 ns | sign-off, d8a0cf4 database |
+| slew, capacitance, fanout, port buffers | the Liberty limits, a buffer at every port | met | sign-off, d8a0cf4 database |
+| clock pins | 150 ps at typical | met | sign-off, d8a0cf4 database |
+| utilization | 56% with spares | 56.94% placed, 61.2% final | `make check-utilization`; final from the sign-off cell area |
 | outline | near 1.6:1 | core 2078.40 x 1300.32 um (1.598) | floorplan, commit 83db205 |
-| spares | 3% of cell area, every cell within 75 um | 3.27% placed; 2.62% and 81.7 um on the final database | flow spare report; `make check-spares` |
-| A1 reserve | 2.5 ns slack, linear register to output buffer | 7.471 ns placed | placement report, commit ccd0fbc |
-| static IR drop | under 3% per rail | 0.081% | sign-off, ab65a8c database |
+| spares | 3% of cell area, every cell within 75 um | 3.06% and 78.4 um on the final database | `make check-spares`, d8a0cf4 database |
+| A1 reserve | 2.5 ns slack, linear register to output buffer | 7.400 ns placed | placement report, commits 7cc6507 and fcbd609 |
+| static IR drop | under 3% per rail | 0.069% | sign-off, d8a0cf4 database |
 | routing layers | signals Metal1 to Metal5, nothing on TopMetal2 | met | sign-off routing; `make check-tm2` |
-| scan | full scan, chains of at most 250 flops | 17 chains, 3,714 cells, longest 225, all flushed | `scripts/scan_flush.py` on the clean-checkout netlist |
-| DRC, LVS | no marker, every pin matched | both pass (the kit's extra DRC rules left out as at a release) | sign-off, ab65a8c database |
-| power | none set | 13.09 mW on the workload at typical | sign-off, ab65a8c database |
+| scan | full scan, chains of at most 250 flops | 17 chains, 3,735 cells, longest 226, all flushed | `scripts/scan_flush.py`, d8a0cf4 database |
+| four-state reset | no control output unknown after reset | 0 unknown of 396 samples, RTL and netlist | `scripts/fourstate_reset.py`, d8a0cf4 database |
+| DRC, LVS | no marker, every pin matched | both pass (the kit's extra DRC rules left out as at a release) | sign-off, d8a0cf4 database |
+| power | none set | 12.89 mW on the workload at typical | sign-off, d8a0cf4 database |
 
 Run records and the run table are in `runs/`.
 
