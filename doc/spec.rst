@@ -623,7 +623,7 @@ Clocks
      - 40 ns
      - 0.26 ns
      - 50 ps
-     - 3,472 flops, 111 clock gates, nine SRAM clock pins, and the spare
+     - 3,474 flops, 111 clock gates, nine SRAM clock pins, and the spare
        flops
    * - hclk
      - 10.0 ns
@@ -990,7 +990,7 @@ Clock trees
 -----------
 
 pclk and hclk enter on the north edge over the east region. The pclk tree
-reaches the 3,472 flops, the 111 clock gates, the spare flops and the nine
+reaches the 3,474 flops, the 111 clock gates, the spare flops and the nine
 SRAM clock pins across the whole core. Each clock gate sits with the stage
 registers it drives, and each SRAM clock pin is balanced with its address and
 read registers, because the bank read leaves no room for skew. The hclk tree
