@@ -111,4 +111,4 @@ counts as signed off.
 | `make views` | hand-off views in `build/views` |
 | `make signoff` | every stage from a clean checkout, the whole sign-off run and the project's own checks |
 
-`.ci/run` installs what is missing and calls `make ci`. From a fresh clone of commit 20e3a0d with an empty home folder it passed in about 14 minutes.
+`.ci/run` installs what is missing and calls `make ci`. From a fresh clone of commit 29eac70 with an empty home folder it passed in about 5 minutes.
