@@ -87,3 +87,10 @@ min = 45.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 16
+
+# OUTLINE
+# Die at 56% utilization with spares, from the standard-cell and macro area placed at RTL freeze
+# (core 2081.1 x 1300.7 um at 1.6:1, plus the 7.7 um die edge)
+[[goal]]
+figure = "die_area_um2"
+max = 2760000
