@@ -4,7 +4,7 @@ BACKEND_THREADS ?= 6
 FLOW_BUILD ?= $(abspath build/flow)
 BACKEND_FLOW_DIR := $(FLOW_BUILD)
 BACKEND_DIR := $(abspath build/backend)
-BACKEND_VIEWS_DIR := $(abspath build/views)
+BACKEND_VIEWS_DIR := $(abspath build/views/a0)
 BACKEND_DESIGN := unimak_cse
 BACKEND_PLACE_STAGE ?= 8_place
 FINISH_SOURCE ?= 5_4_eco
@@ -120,7 +120,7 @@ BACKEND_CORNERS := slow typ fast
 BACKEND_VIEWS := $(foreach corner,$(BACKEND_CORNERS),$(BACKEND_VIEWS_DIR)/$(BACKEND_DESIGN)_$(corner).lib)
 
 views: $(BACKEND_VIEWS) $(BACKEND_VIEWS_DIR)/$(BACKEND_DESIGN).lef \
-	$(addprefix $(BACKEND_VIEWS_DIR)/$(BACKEND_DESIGN),.gds .v .sdc) \
+	$(addprefix $(BACKEND_VIEWS_DIR)/$(BACKEND_DESIGN),.gds .v .sdc _shift.sdc) \
 	$(foreach corner,$(BACKEND_CORNERS),$(BACKEND_VIEWS_DIR)/$(BACKEND_DESIGN)_$(corner).spef)
 
 $(BACKEND_VIEWS_DIR)/$(BACKEND_DESIGN)_%.lib: $(BACKEND_FINAL) flow/views.tcl | $(BACKEND_VIEWS_DIR)
@@ -135,4 +135,7 @@ $(BACKEND_VIEWS_DIR)/$(BACKEND_DESIGN).%: $(BACKEND_FLOW_DIR)/6_final.% | $(BACK
 	cp $< $@
 
 $(BACKEND_VIEWS_DIR)/$(BACKEND_DESIGN).sdc: $(BACKEND_SDC) | $(BACKEND_VIEWS_DIR)
+	cp $< $@
+
+$(BACKEND_VIEWS_DIR)/$(BACKEND_DESIGN)_shift.sdc: constraints/unimak_cse_shift.sdc | $(BACKEND_VIEWS_DIR)
 	cp $< $@
