@@ -50,7 +50,7 @@ check-global-place-fails: build/flow/5_global_place.odb
 
 # SIGN-OFF
 # Every stage to GDS, the sign-off command at every check, then the project's own checks
-signoff: finish views
+signoff: finish views area-growth
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \

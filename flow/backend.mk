@@ -75,7 +75,7 @@ BACKEND_ENV = \
 
 BACKEND_OPENROAD = $(BACKEND_ENV) openroad -no_init -no_splash -threads $(BACKEND_THREADS) -exit
 
-.PHONY: cts grt route finish views eco
+.PHONY: cts grt route finish views eco area-growth
 
 cts: $(BACKEND_FLOW_DIR)/4_cts.odb
 grt: $(BACKEND_FLOW_DIR)/5_1_grt.odb
@@ -139,3 +139,18 @@ $(BACKEND_VIEWS_DIR)/$(BACKEND_DESIGN).sdc: $(BACKEND_SDC) | $(BACKEND_VIEWS_DIR
 
 $(BACKEND_VIEWS_DIR)/$(BACKEND_DESIGN)_shift.sdc: constraints/unimak_cse_shift.sdc | $(BACKEND_VIEWS_DIR)
 	cp $< $@
+
+# AREA GROWTH
+# Standard-cell area from the placed to the final database, by the step that added each cell
+area-growth: $(BACKEND_DIR)/reports/area_growth.txt
+
+$(BACKEND_DIR)/reports/area_growth.txt: $(BACKEND_FLOW_DIR)/$(BACKEND_PLACE_STAGE).odb $(BACKEND_FLOW_DIR)/6_final.odb \
+		scripts/cell_dump.tcl scripts/area_growth.py | $(BACKEND_DIR)/reports
+	CELL_DUMP_DB=$(BACKEND_FLOW_DIR)/$(BACKEND_PLACE_STAGE).odb CELL_DUMP_OUT=$(BACKEND_DIR)/cells_placed.txt \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/cell_dump.tcl > $(BACKEND_DIR)/logs/cells_placed.log
+	CELL_DUMP_DB=$(BACKEND_FLOW_DIR)/6_final.odb CELL_DUMP_OUT=$(BACKEND_DIR)/cells_final.txt \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/cell_dump.tcl > $(BACKEND_DIR)/logs/cells_final.log
+	python3 scripts/area_growth.py $(BACKEND_DIR)/cells_placed.txt $(BACKEND_DIR)/cells_final.txt \
+	  --placed-name $(BACKEND_PLACE_STAGE) --final-name 6_final > $@.tmp
+	mv $@.tmp $@
+	cat $@
