@@ -18,10 +18,20 @@ BACKEND_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bis
 CTS_CLUSTER_SIZE ?= 8
 CTS_CLUSTER_DIAMETER ?= 60
 CTS_BUF_DISTANCE ?= 200
+# Left to choose, the tree builder took sg13g2_buf_16 for every level: 1,220 tree buffers of 55,300 um2 in the run of
+# commit d8a0cf4, half of what the back end added. Leaves drive at most eight flops and take buf_4, the levels buf_8.
+CTS_BUFFERS ?= sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+CTS_ROOT_BUFFER ?= sg13g2_buf_8
+CTS_TREE_BUFFER ?= sg13g2_buf_8
+CTS_SINK_BUFFER ?= sg13g2_buf_4
 # Register clock pins over 0.10 ns of estimated slew at the slow corner get a leaf buffer beside them. The estimate
 # read 238 ps where the routed layout gave 363 ps at the typical corner, against the specification's 150 ps.
 CLOCK_SINK_SLEW ?= 0.10
 CLOCK_LEAF_RADIUS ?= 50
+# An SRAM clock pin leads its earliest address or write-data register by this much (ns), taken from a tree net
+# within the reach (um).
+SRAM_CLOCK_LEAD ?= 0.8
+SRAM_CLOCK_REACH ?= 400
 # The ECO judges clock pins again on the extracted wires, at the slow corner.
 ECO_CLOCK_SINK_SLEW ?= 0.15
 SETUP_SLACK_MARGIN ?= 0.0
@@ -59,8 +69,14 @@ BACKEND_ENV = \
 	CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) \
 	CTS_BUF_DISTANCE=$(CTS_BUF_DISTANCE) \
 	SRAM_CLOCK_BUFFER=sg13g2_buf_4 \
-	CLOCK_TREE_BUFFER=sg13g2_buf_16 \
-	CLOCK_LEAF_BUFFER=sg13g2_buf_8 \
+	SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD) \
+	SRAM_CLOCK_REACH=$(SRAM_CLOCK_REACH) \
+	CTS_BUFFERS="$(CTS_BUFFERS)" \
+	CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) \
+	CTS_TREE_BUFFER=$(CTS_TREE_BUFFER) \
+	CTS_SINK_BUFFER=$(CTS_SINK_BUFFER) \
+	CLOCK_TREE_BUFFER=$(CTS_TREE_BUFFER) \
+	CLOCK_LEAF_BUFFER=$(CTS_SINK_BUFFER) \
 	CLOCK_SINK_SLEW=$(CLOCK_SINK_SLEW) \
 	CLOCK_LEAF_RADIUS=$(CLOCK_LEAF_RADIUS) \
 	ECO_CLOCK_SINK_SLEW=$(ECO_CLOCK_SINK_SLEW) \

@@ -52,6 +52,10 @@ clock_tree_synthesis \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+    -buf_list $::env(CTS_BUFFERS) \
+    -root_buf $::env(CTS_ROOT_BUFFER) \
+    -tree_buf $::env(CTS_TREE_BUFFER) \
+    -sink_clustering_buffer $::env(CTS_SINK_BUFFER) \
     -repair_clock_nets
 report_cts -out_file $::env(REPORT_DIR)/4_cts_tree.rpt
 
@@ -131,48 +135,99 @@ estimate_parasitics -placement
 puts "worst clock pin slews after leaf repair: [worst_clock_sink_slew]"
 report_corners 4_1_tree $corners
 
-# SRAM CLOCK BALANCE
-# The read registers sit behind clock gates, so they are clocked later than any leaf of the SRAM's own net.
-# Buffers in front of each SRAM clock pin bring it to within 50 ps of their mean arrival, as the read budget assumes.
-# The leaf repair leaves the SRAM pins to this step, which always puts a first buffer at a pin with a slow edge.
-# A stage is added only while the read data keeps 0.25 ns of setup slack: the curve tables feed the sort logic in
-# the same cycle, and delaying their clock in full would cost that path 0.5 ns.
-proc read_slack {inst} {
-    return [tcl::mathfunc::min {*}[lmap pin [get_pins [$inst getName]/A_DOUT*] {get_property $pin slack_max}]]
-}
-
-proc read_register_arrivals {inst} {
+# SRAM CLOCK SKEW
+# The SRAMs' hold windows are long (A_DIN 0.98 ns and A_ADDR 0.69 ns at the slow corner), and their address and
+# write-data registers sit behind clock gates, later than any leaf. An SRAM clock pin that is not ahead of its earliest
+# input register by the lead moves to an earlier net of its own tree within reach, through a buffer beside the pin.
+# Early is the useful direction for the read as well, which then gains the time for its wire, while the inputs have
+# several nanoseconds of setup slack to give.
+proc register_arrivals {pins exclude} {
     set arrivals {}
-    foreach endpoint [get_fanout -from [get_pins [$inst getName]/A_DOUT*] -endpoints_only -flat] {
-        foreach pin [get_pins -of_objects [get_cells -of_objects $endpoint]] {
+    foreach endpoint $pins {
+        if {[catch {get_cells -of_objects $endpoint} cell] || $cell eq "" || [get_full_name $cell] eq $exclude} continue
+        foreach pin [get_pins -of_objects $cell] {
             if {[get_property $pin is_register_clock]} { lappend arrivals [get_property $pin arrival_max_rise] }
         }
     }
     return $arrivals
 }
 
+proc arrival_range {arrivals} {
+    if {![llength $arrivals]} { return "none" }
+    return [format "%.3f to %.3f ns" [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+# Every net of the buffered tree below root that has room for one more load, with its arrival and driver location
+proc tree_taps {root} {
+    set block [ord::get_db_block]
+    set taps {}
+    set queue [list [$block findNet $root]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            incr loads
+            set inst [$iterm getInst]
+            if {[library_buffer [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm X] getNet]
+                if {$output ne "NULL"} { lappend queue $output }
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$loads < $::env(CTS_CLUSTER_SIZE) && $driver ne "NULL"} {
+            set arrival [get_property [sta_pin $driver] arrival_max_rise]
+            lappend taps [list $net $arrival {*}[iterm_location $driver]]
+        }
+    }
+    return $taps
+}
+
 foreach entry $sram_clocks {
-    lassign $entry inst iterm
-    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    set arrivals [read_register_arrivals $inst]
-    set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    lassign $entry inst iterm root
+    set name [$inst getName]
+    set pin [get_pins $name/[[$iterm getMTerm] getName]]
+    set inputs {}
+    foreach input [get_pins $name/A_*] {
+        if {[get_property $input direction] eq "input" && [get_full_name $input] ne [get_full_name $pin]} {
+            lappend inputs $input
+        }
+    }
+    set sram [get_full_name [get_cells -of_objects $pin]]
+    set launch [register_arrivals [get_fanin -to $inputs -startpoints_only -flat] $sram]
     set before [get_property $pin arrival_max_rise]
+    set target [expr {[tcl::mathfunc::min {*}$launch] - $::env(SRAM_CLOCK_LEAD)}]
     lassign [$iterm getAvgXY] found pin_x pin_y
     set location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]]
-    set stages 0
-    while {$stages < 12 && ([get_property $pin arrival_max_rise] < $target - 0.05 && [read_slack $inst] > 0.25
-                            || $stages == 0 && [pin_slew $pin] > $::env(CLOCK_SINK_SLEW))} {
-        incr stages
-        insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -net [get_full_name [get_nets -of_objects $pin]] \
-            -load_pins $pin -location $location \
-            -buffer_name sram_clock_delay_$stages -net_name sram_clock_delay_$stages
+    set reach [ord::microns_to_dbu $::env(SRAM_CLOCK_REACH)]
+    set tap ""
+    if {$before > $target} {
+        set best_arrival -1
+        foreach candidate [tree_taps $root] {
+            lassign $candidate net arrival x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            # The buffer at the pin and its wire add about 0.2 ns
+            if {$distance > $reach || $arrival + 0.2 > $target || $arrival <= $best_arrival} continue
+            set best_arrival $arrival
+            set tap $net
+        }
+    }
+    if {$tap ne ""} {
+        $iterm disconnect
+        $iterm connect $tap
         estimate_parasitics -placement
     }
-    puts [format "%s clock %.3f ns, %d stages to %.3f ns, its %d read registers %.3f to %.3f ns (mean %.3f),\
-        read slack %.3f ns" [get_full_name $pin] $before $stages [get_property $pin arrival_max_rise] [llength $arrivals] \
-        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target [read_slack $inst]]
+    if {$tap ne "" || [pin_slew $pin] > $::env(CLOCK_SINK_SLEW)} {
+        insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -net [get_full_name [get_nets -of_objects $pin]] \
+            -load_pins $pin -location $location -buffer_name sram_clock_buffer -net_name sram_clock_net
+        estimate_parasitics -placement
+    }
+    set read [register_arrivals [get_fanout -from [get_pins $name/A_DOUT*] -endpoints_only -flat] $sram]
+    puts [format "%s clock %.3f ns, %s %.3f ns, read registers %s, input registers %s" [get_full_name $pin] $before \
+        [expr {$tap eq "" ? "kept" : "moved to [$tap getName]"}] [get_property $pin arrival_max_rise] \
+        [arrival_range $read] [arrival_range $launch]]
 }
-report_corners 4_2_balanced $corners
+report_corners 4_2_sram_clocks $corners
 
 repair_timing \
     -setup_margin $::env(SETUP_SLACK_MARGIN) \

@@ -35,7 +35,7 @@ proc repair_step {} {
     report_corners ${eco_output}_before $corners
 
     # Slew and capacitance are repaired on the extracted wires, which the global routes read short
-    repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $::env(MAX_WIRE_LENGTH) -verbose
+    repair_design -slew_margin 10 -cap_margin 10 -verbose
     report_corners ${eco_output}_electrical $corners
 
     # Clock pins are judged again on the extracted wires, which the tree stage could only estimate: a pin over the

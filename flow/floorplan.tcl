@@ -28,7 +28,11 @@ proc count_cells {} {
 }
 set synthesized [count_cells]
 
-# Every flop without a reset and every tied macro pin gets a tie cell of its own
+# Every flop without a reset and every tied macro pin gets a tie cell of its own. The revision code's tie cells stay as
+# they are, each tie-high unloaded beside its tie-low, so that a metal-only change can move a bit to the tie-high.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match revision/* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
 repair_tie_fanout -separation 5 [get_lib_pins sg13g2_tielo/L_LO]
 repair_tie_fanout -separation 5 [get_lib_pins sg13g2_tiehi/L_HI]
 set tied [count_cells]

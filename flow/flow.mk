@@ -5,7 +5,7 @@ FLOW_BUILD ?= $(PROJECT_ROOT)/build/flow
 KNOTS ?= 9
 FLOW_THREADS ?= 8
 
-# Electrical repair buffers any net longer than this (um). The extracted layout reads about 0.37 fF/um on long signal
+# Electrical repair at placement and after the clock tree buffers any net longer than this (um). The extracted layout reads about 0.37 fF/um on long signal
 # nets, twice the platform's placement estimate, so a flop's 300 fF limit is reached near 700 um of wire.
 MAX_WIRE_LENGTH ?= 600
 

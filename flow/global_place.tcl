@@ -82,6 +82,49 @@ global_placement -density 0.62 -skip_io
 foreach group [[ord::get_db_block] getGroups] { odb::dbGroup_destroy $group }
 foreach region [[ord::get_db_block] getRegions] { odb::dbRegion_destroy $region }
 
+# READ REGISTERS
+# The read fills most of the period, so each bank's read registers are placed in a row just outside the bank's halo,
+# each one at its own A_DOUT pin, with the capture clock gate at their middle. Legalization settles them later.
+set read_offset [expr {round(6.0 * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![regexp {^banks/g_bank\[(\d+)\]\.bank/macro$} [string map {\\ ""} [$inst getName]] -> bank]} continue
+  set box [$inst getBBox]
+  set halo [$inst getHalo]
+  set registers 0
+  set sum_x 0
+  foreach iterm [$inst getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    if {[$pin_box yMin] - [$box yMin] < [$box yMax] - [$pin_box yMax]} {
+      set y [expr {[$box yMin] - [$halo yMin] - $read_offset}]
+    } else {
+      set y [expr {[$box yMax] + [$halo yMax] + $read_offset}]
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set register [$load getInst]
+      if {[string first "banks/g_bank\[$bank\].captured" [string map {\\ ""} [$register getName]]] != 0} continue
+      $register setLocation [expr {$pin_x - [[$register getMaster] getWidth] / 2}] $y
+      incr registers
+      incr sum_x $pin_x
+    }
+  }
+  set gate [$block findInst "banks/g_bank\\\[$bank\\\].gate_capture/gate_cell"]
+  if {$registers != 64 || $gate eq "NULL"} { error "bank $bank: $registers read registers placed, capture gate $gate" }
+  $gate setLocation [expr {$sum_x / $registers}] $y
+  puts "bank $bank: 64 read registers placed along its read pins"
+}
+
+# REVISION TIES
+# Each unloaded tie-high goes beside the tie-low of its bit, which the placer put near the bit's load.
+for {set bit 0} {$bit < 4} {incr bit} {
+  set low [$block findInst "revision/tie_bit\\\[$bit\\\].tie_low"]
+  set high [$block findInst "revision/tie_bit\\\[$bit\\\].tie_high"]
+  if {$low eq "NULL" || $high eq "NULL"} { error "revision bit $bit has lost a tie cell" }
+  lassign [$low getLocation] x y
+  $high setLocation [expr {$x + [[$low getMaster] getWidth]}] $y
+}
+
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_tns -digits 3

@@ -38,9 +38,10 @@ proc global_step {} {
     # (one pass ended at 0.00 ns in the resizer and at -0.95 ns once rerouted), so up to three passes are made.
     # Long nets came out of detailed routing with up to half again the capacitance that the global routes gave
     # (banks/fanout4716 at 310 and 476 fF), so slew and capacitance are repaired with margin before every pass.
+    # The long-wire rule stays with placement and the tree. On global routes it buffered 402 detoured nets in the
+    # first pass of the d8a0cf4 run and 930 in all, where the slew and capacitance limits asked for 85.
     for {set pass 1} {$pass <= 3} {incr pass} {
-        repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN) \
-        -max_wire_length $::env(MAX_WIRE_LENGTH) -verbose
+        repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN) -verbose
         repair_timing \
             -setup_margin $::env(ROUTE_SETUP_MARGIN) \
             -hold_margin $::env(HOLD_SLACK_MARGIN) \
@@ -61,8 +62,7 @@ proc global_step {} {
     # over the curve-table channel was tried for this and dropped: it raised Metal3's resource from 0.29 to 8.9
     # million in the router's report.
     global_route -start_incremental
-    repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN) \
-        -max_wire_length $::env(MAX_WIRE_LENGTH) -verbose
+    repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN) -verbose
     detailed_placement
     if {[catch {global_route -end_incremental} message]} {
         puts "incremental route ended with overflow ($message), so every net is routed again"
