@@ -9,6 +9,9 @@ JOBS ?= 8
 
 all: handoff
 
+# STEPPING A1
+include $(wildcard eco/*.mk)
+
 # REFERENCE MODEL
 check-model:
 	$(PYTHON) model/check_node_map.py
