@@ -2,134 +2,168 @@
 Unimak-CSE integration notes
 ============================
 
-Unimak-CSE is the color separation engine of the press controller. The chip
-carries four instances of ``unimak_cse``, one per head segment. Each is
-hardened flat on IHP SG13G2 as one hard block with a die of 2,130.72 x
-1,338.12 um around a core of 2,115.36 x 1,323.00 um. These notes give what
-the chip top needs to place, power, clock, reset and test the block. The
-behaviour at the ports and registers is given in *Unimak-CSE interface*, and
-the design itself in *Unimak-CSE specification*.
+Unimak-CSE is the six-ink color separation engine of the press controller.
+The chip carries four instances of ``unimak_cse``, one per head segment, each
+hardened flat on IHP SG13G2 as one hard block with nine SRAMs inside. The
+block is delivered in two steppings. A0 is the frozen design. A1 is a
+metal-only change of A0 that sets inks under 4 codes to 0, makes
+STATUS.LIMITED sticky and reads ID.REV as 1. Both steppings have the same
+outline, pins and supply straps, so the chip top places either GDS in the same
+place, and each GDS goes with the timing views of its own stepping. What is seen
+at the ports and registers is given in *Unimak-CSE interface*, and the design
+in *Unimak-CSE specification*.
 
-The measured figures of the block (timing per corner and mode, static IR
-drop, area and utilization, chain lengths, spare share) are kept with the
-runs that made them in ``runs/``. These notes give none of them.
+Measured figures come from the final database of commit d8a0cf4, made by the
+clean-checkout run of ``runs/08_clean_signoff.rst``, from the views written
+from that database and from the sign-off command's report on it. We call this
+the d8a0cf4 run below. Each of its figures will be replaced by the closing
+run's figure for A0 and for A1. A1 has not been built yet, so everything said
+about A1 here is the plan.
 
-Hand-off views
-==============
+Outline and pins
+================
 
-``make views`` builds every view into ``build/views/`` from the final
-database of the flow. Each file is also a make target of its own, named by
-its absolute path. The chip top takes the views of both revisions.
+The die is 2,093.76 x 1,315.44 um, and the core is 2,078.40 x 1,300.32 um with
+its lower left corner at (7.68, 7.56) um. Signal pins sit on the west, east
+and north edges, and the south edge has none. Each edge holds its pins in
+order at a fixed pitch, each bus from bit 0 upwards, running south to north on
+the west and east edges and west to east on the north edge.
 
-.. list-table:: Views of revision A0
+.. list-table:: Signal pins (abstract of the d8a0cf4 run)
    :header-rows: 1
-   :widths: 22 30 48
-
-   * - View
-     - File
-     - Notes
-   * - layout
-     - ``unimak_cse.gds``
-     - streamed from the final DEF with the kit's cell and SRAM layouts
-   * - abstract
-     - ``unimak_cse.lef``
-     - outline, pins and blockages, written in the typical session with
-       every used layer covered
-   * - timing model, slow
-     - ``unimak_cse_slow.lib``
-     - 1.08 V, 125 C, from the slow parasitics
-   * - timing model, typical
-     - ``unimak_cse_typ.lib``
-     - 1.20 V, 25 C, from the typical parasitics
-   * - timing model, fast
-     - ``unimak_cse_fast.lib``
-     - 1.32 V, -40 C for the cells and -55 C for the SRAMs, from the fast
-       parasitics
-   * - netlist
-     - ``unimak_cse.v``
-     - final netlist without fill cells
-   * - parasitics
-     - ``unimak_cse_slow.spef``, ``unimak_cse_typ.spef``,
-       ``unimak_cse_fast.spef``
-     - extracted with the platform's nominal rules, with capacitance scaled
-       by 1.12 at slow and 0.88 at fast
-   * - constraints, func
-     - ``unimak_cse.sdc``
-     - a copy of the block's functional constraints
-   * - constraints, shift
-     - ``constraints/unimak_cse_shift.sdc``
-     - taken from the repository, since the views have no target for it yet
-
-Each timing model is written in an OpenROAD session of its own, with only
-that corner's libraries loaded, because with several corners loaded the fast
-model takes the slow clock-to-output times. The models are written from the
-functional constraints with the port driving cells left out, so the chip top
-supplies its own drivers. The clock source latency is set to 0, and the
-models carry the insertion delay of the block's own clock trees.
-
-The views of revision A1 are the same files built from the A1 database. The
-A1 change has no make target yet.
-
-Pins
-====
-
-The block has signal pins on three edges and none on the south edge. Pins
-stand in order at a fixed pitch. The orders below run from south to north on
-the west and east edges and from west to east on the north edge, each bus
-from bit 0 upwards.
-
-.. list-table:: Pin placement
-   :header-rows: 1
-   :widths: 10 38 10 12 30
+   :widths: 9 45 7 9 9 21
 
    * - Edge
-     - Order
+     - Ports in order
+     - Pins
      - Layer
      - Pitch
-     - Position
+     - Pin centres, die coordinates
    * - west
-     - pix_valid, pix_ready, pix_data, pix_eol, pix_eop (36 pins)
+     - pix_valid, pix_ready, pix_data, pix_eol, pix_eop
+     - 36
      - Metal3
      - 1.26 um
-     - centred on the core's mid-height
+     - y = 635.88 to 679.98 um
    * - east
-     - ink_valid, ink_ready, ink_data, ink_eol, ink_eop (64 pins)
+     - ink_valid, ink_ready, ink_data, ink_eol, ink_eop
+     - 64
      - Metal3
      - 2.52 um
-     - centred on the core's mid-height
+     - y = 578.34 to 737.10 um
    * - north
      - hclk, hresetn, hsel, haddr, htrans, hwrite, hsize, hwdata, hready,
        hrdata, hreadyout, hresp, pclk, presetn, test_mode, scan_en, scan_in,
-       scan_out (130 pins)
+       scan_out
+     - 130
      - Metal2
-     - 3.84 um
-     - over the macro-free east region, from 5 um east of the bank rows'
-       halo
+     - 3.36 um
+     - x = 1,601.76 to 2,035.20 um
 
-Both streams are valid/ready streams on pclk, and every stream pin connects
-to a register inside the block.
+The west and east pins are centred on the core's mid-height. The west pins
+face the channel between the curve tables, and the east pins face the output
+buffer. The north pins lie over the east region, which has no macros and
+starts at x = 1,596.64 um. hclk is the first north pin (x = 1,601.76 um) and
+pclk stands at x = 1,910.88 um. Pin shapes are 0.6 x 0.3 um on Metal3 and
+0.3 x 0.6 um on Metal2, at the die edge.
 
-Supplies
-========
+Inside the block, signals are routed on Metal2 to Metal5, the rows have Metal1
+rails, and the grid uses Metal5 and TopMetal1. The abstract is written by
+``write_abstract_lef -bloat_occupied_layers`` and blocks Metal1 to TopMetal1
+over the whole block, apart from a strip of 6.93 um along the south edge in
+which the GDS holds no shape of the block. The chip therefore crosses the
+block on TopMetal2 only.
 
-The block's supply pins are its vertical TopMetal1 straps, VDD and VSS, 2.2 um
-wide at a pitch of 50.4 um over the whole core, each pin being the full length
-of its strap. The chip connects to them from its own TopMetal2 grid. The block
-draws nothing on TopMetal2, which belongs to the chip, and the chip's
-TopMetal2 lines over the block must keep the kit's spacing rule for wide lines
-(TM2.bR). Signals inside the block use Metal2 to Metal5, and the SRAM array
-supply (VDDARRAY!) joins VDD inside the block.
+Power
+=====
 
-Static IR drop inside the block is limited to 3% per rail, VDD and VSS each,
-from the TopMetal1 pins to every cell and SRAM supply pin. The drops of the
-two levels add, so the chip must keep its own drop down to the block's
-TopMetal1 pins within the rest of the chip's budget. The block's figure per
-rail, from the activity of the bench's workload run, is in ``runs/``.
+The supply pins of the block are its vertical TopMetal1 straps, each pin the
+full length of its strap.
 
-Clocks and port budgets
-=======================
+.. list-table:: Supply pins (abstract of the d8a0cf4 run)
+   :header-rows: 1
 
-.. list-table:: Clocks at the ports
+   * - Net
+     - Pins
+     - Layer
+     - Width
+     - Pitch
+     - West edge of the first strap
+     - Extent
+   * - VDD
+     - 41
+     - TopMetal1
+     - 2.2 um
+     - 50.4 um
+     - x = 42.78 um
+     - y = 7.34 to 1,308.10 um
+   * - VSS
+     - 42
+     - TopMetal1
+     - 2.2 um
+     - 50.4 um
+     - x = 18.58 um
+     - y = 6.93 to 1,308.51 um
+
+A VSS strap and the VDD strap east of it are 22.0 um apart, so the two nets
+alternate every 25.2 um. Inside, the straps reach the Metal1 rails, and over
+each SRAM horizontal Metal5 straps cross the macro's vertical Metal4 supply
+stripes and connect up to TopMetal1. The SRAM array supply (VDDARRAY!) joins
+VDD inside the block. The block draws nothing on TopMetal2 or TopVia2. The GDS
+of the d8a0cf4 run holds no shape on either layer (KLayout, layers 134 and
+133), and the project's TopMetal2 check passed on it.
+
+The chip joins the block from its own TopMetal2 grid. We expect TopMetal2
+straps running east to west across the block, each dropping TopVia2 onto the
+TopMetal1 pins of its net. A TopVia2 is 0.90 um square and needs 0.50 um of
+TopMetal1 around it (TV2.a and TV2.c), so one column of vias fits on a 2.2 um
+pin.
+
+The chip's TopMetal2 over and near the block must keep rule TM2.bR of *IHP
+SG13G2 Open Source Layout Rules* (Rev. 0.4, section 5.25 TopMetal2). Where at
+least one of two TopMetal2 lines is wider than 5.0 um and they run side by side
+for more than 50.0 um, they must be at least 5.00 um apart. Straps that cross
+the block run side by side for its whole width of 2,094 um, so the rule binds
+every such pair that includes a strap wider than 5.0 um, and so do the chip's
+rings and their joints next to the block. Other TopMetal2 lines keep TM2.b
+(2.00 um). The kit's KLayout deck checks TM2.bR as a recommended rule, which
+runs by default and is left out by ``--precheck_drc`` or ``--no_recommended``,
+so the chip's DRC must run with recommended rules on. The rule is not checked
+inside IND regions.
+
+The specification gives the block a static drop of at most 3% per rail, VDD
+and VSS each, from its TopMetal1 pins to every cell and SRAM supply pin. The
+drops of the two levels add, so the chip must bring the supply to the block's
+pins within the rest of the chip's budget. The sign-off analysis holds every
+TopMetal1 pin at the supply along its whole length. The drop along a pin
+between the chip's TopVia2 rows is therefore part of the chip's share.
+
+.. list-table:: Static IR drop at the typical corner (sign-off of the d8a0cf4 run, 12.89 mW workload)
+   :header-rows: 1
+
+   * - Rail
+     - Limit
+     - Measured
+     - Worst place
+   * - VDD
+     - 3% (36 mV)
+     - 0.069% (0.826 mV)
+     - a buffer at (789.1, 691.3) um
+   * - VSS
+     - 3% (36 mV)
+     - 0.050% (0.596 mV)
+     - a pclk leaf buffer at (1,603.0, 726.1) um
+
+TopMetal1 covers 8.6% of the block's area (KLayout, GDS of the d8a0cf4 run),
+the block carries no TopMetal1 fill, and the abstract blocks TopMetal1 for the
+chip. The global TopMetal1 density of at least 25% (TM1.c, section 5.22) must
+therefore be reached over the chip with the block at 8.6%. The DRC of the
+d8a0cf4 run did not check density.
+
+Clocks
+======
+
+.. list-table:: Clocks at the pins
    :header-rows: 1
 
    * - Clock
@@ -148,151 +182,562 @@ Clocks and port budgets
      - 0.30 ns
      - 0.05 ns
 
-The two clocks are asynchronous to each other, and each is used on its rising
-edge only. Neither is divided or generated inside the block. Every crossing
-between them is inside the block and is bounded there by a set_max_delay of
+Both clocks are used on their rising edge only and are asynchronous to each
+other. Neither is divided or generated inside the block. Every crossing
+between them lies inside the block and is bounded there by a set_max_delay of
 8.0 ns.
 
-The port budgets are the time outside the block, counted from the mean clock
+.. list-table:: Clock insertion delay inside the block (ns, d8a0cf4 run)
+   :header-rows: 1
+
+   * - Corner
+     - pclk, model min to max
+     - hclk, model min to max
+     - pclk, mean arrival
+     - hclk, mean arrival
+   * - slow, 1.08 V, 125 C
+     - 1.910 to 2.797
+     - 0.385 to 0.399
+     - 2.477
+     - 0.498
+   * - typical, 1.20 V, 25 C
+     - 1.246 to 1.985
+     - 0.247 to 0.262
+     - 1.617
+     - 0.315
+   * - fast, 1.32 V, -40 C
+     - 0.880 to 1.493
+     - 0.170 to 0.186
+     - 1.124
+     - 0.212
+
+The model figures are the rising-edge min_clock_tree_path and
+max_clock_tree_path of the three Liberty views. The earliest pclk sink is an
+SRAM clock pin. The views are written without a driver at the clock pins and
+without derate, and their clock tree paths are scalars, so they do not follow
+the slew that the chip delivers. The mean arrival is the sign-off command's
+average over the registers, with an sg13g2_buf_4 at the pin, 5% OCV and the
+command's own extraction. In STA on the same database with the flow's slow
+parasitics, a buf_4 at the clock pins alone added 0.19 ns to pclk and 0.11 ns
+to hclk against the model.
+
+The port budgets below count from the mean arrival, so the chip should balance
+its tree to it. A chip register that talks to the block should be clocked at
+the same time as the block's registers, which is the mean arrival after the
+edge at the block's clock pin. The registers on port paths lie within
+0.371 ns of the mean for pclk and 0.007 ns for hclk at the slow corner
+(sign-off limit 0.5 ns). We recommend a strong clock buffer close to each
+clock pin, because a slow edge at the pin adds delay that the views do not
+show.
+
+Port budgets
+============
+
+The budgets are the time outside the block, counted from the mean clock
 arrival at the block's registers, in which the chip must deliver an input or
-take an output. The minimum outside delay is 0 on every port. The SDC drives
-every input from a sg13g2_buf_4 and loads every output with 20 fF.
+take an output. The pixel, ink and AHB figures are the specification's
+interface budgets. The test and reset ports take the default of the limits
+file, 3.5 ns in and 3.9 ns out. The minimum delay outside is 0 on every port.
+The constraints drive every input from an sg13g2_buf_4 and load every output
+with 20 fF, and apply a 5% derate either way on cells and nets.
 
 .. list-table:: Budgets outside the block in func
    :header-rows: 1
-   :widths: 46 14 14 26
+   :widths: 44 10 10 12 24
 
    * - Ports
      - Clock
      - Direction
      - Outside, max
+     - Inside, at the slow corner
    * - pix_valid, pix_data, pix_eol, pix_eop
      - pclk
      - in
      - 3.5 ns
+     - 8.70 - 3.5 - 0.26 = 4.94 ns
    * - pix_ready
      - pclk
      - out
      - 3.5 ns
+     - 4.94 ns
    * - ink_valid, ink_data, ink_eol, ink_eop
      - pclk
      - out
      - 3.9 ns
+     - 8.70 - 3.9 - 0.26 = 4.54 ns
    * - ink_ready
      - pclk
      - in
      - 3.9 ns
+     - 4.54 ns
    * - hsel, haddr, htrans, hwrite, hsize, hwdata, hready
      - hclk
      - in
      - 5.0 ns
+     - 10.0 - 5.0 - 0.30 = 4.70 ns
    * - hrdata, hreadyout, hresp
      - hclk
      - out
      - 5.0 ns
-   * - scan_in[15:0], scan_en, test_mode, presetn
+     - 4.70 ns
+   * - scan_in[15:0], scan_en, test_mode
      - pclk
      - in
      - 3.5 ns
+     - 4.94 ns
    * - scan_out[15:0]
      - pclk
      - out
      - 3.9 ns
-   * - scan_in[16], hresetn
+     - 4.54 ns
+   * - scan_in[16]
      - hclk
      - in
      - 3.5 ns
+     - 10.0 - 3.5 - 0.30 = 6.20 ns
+   * - presetn, hresetn
+     - pclk, hclk
+     - in
+     - 3.5 ns
+     - set_max_delay 8.0 ns
    * - scan_out[16]
      - hclk
      - out
      - 3.9 ns
+     - 5.80 ns
 
-In shift every port has 10 ns outside. The AHB ports, hresetn, scan_in[16]
-and scan_out[16] belong to hclk there, and all other ports to pclk. The
-constraints apply a derate of 5% either way on cell and net delays in both
-modes.
+scan_en and test_mode are held at 0 by case analysis in func, so their budget
+times nothing. In shift every port has 10 ns outside. The AHB ports, hresetn,
+scan_in[16] and scan_out[16] belong to hclk there, and the other ports to
+pclk.
+
+ink_ready has the least slack inside. It stops the whole pipeline and crosses
+the die in one cycle to the hold copy at the west edge and to the SRAM read
+enables, so the chip must keep within its 3.9 ns. The other ports have time
+to spare inside.
+
+.. list-table:: Port paths with the least slack (sign-off of the d8a0cf4 run, func)
+   :header-rows: 1
+
+   * - Check
+     - Corner
+     - Slack
+     - Path
+   * - input setup
+     - slow
+     - 0.224 ns
+     - ink_ready to ``banks/g_bank[4].ren``
+   * - output setup
+     - slow
+     - 1.596 ns
+     - ``banks/table_select[3]`` to scan_out[11]
+   * - input hold
+     - fast
+     - 0.108 ns
+     - scan_in[16] to the scan input of ``limited_copy/stage1``
+   * - output hold
+     - fast
+     - 0.127 ns
+     - ``output_stage/ink_data[11]`` to ink_data[11]
+
+The boundary arcs of the views are referenced to the clock pin and include the
+insertion delay. At the fast corner the input hold arcs reach 0.81 ns after
+the pclk pin (scan_in), which lies under the 1.12 ns mean arrival, so a chip
+that balances to the mean arrival meets them with no delay outside. A chip
+that balances to the pin instead sees up to 0.81 ns of hold to fix on those
+inputs.
+
+The views carry no max_capacitance or max_transition on the block's pins, so
+the chip's timer will not flag an overload. The chip should keep to the
+conditions of the sign-off, which are a driver of at least sg13g2_buf_4
+strength near each input pin and about 20 fF on each output. Input pin
+capacitance in the slow view is at most 0.101 pF (scan_in), and pix_valid and
+pclk are close to 0.10 pF.
+
+The hand-off SDCs are the block's own constraints. They take the clock
+reference of the budgets from the sign-off command's procedures
+(``at_mean_arrival``), so a flat timing run elsewhere must supply those
+procedures or replace the budgets by fixed delays.
 
 Resets
 ======
 
 presetn resets the pclk domain and hresetn the hclk domain. Both are active
-low and may be asserted asynchronously to both clocks, and each is released
-through a synchronizer in its own domain. The chip must keep these rules.
+low, may be asserted asynchronously to both clocks, and are released through
+synchronizers in their own domains, so the chip may release them at any time.
+The chip must keep these rules.
 
-- At power-up both resets must be asserted together, with both clocks
-  running, for at least 4 pclk cycles plus 4 hclk cycles, which is 74.8 ns at
-  the func periods. The configuration path clears its power-up state only
-  while both are low.
-- Each reset asserted alone must stay low for at least 4 pclk cycles and 4
-  hclk cycles, which is 40 ns at the func periods.
-- Where the two resets overlap, hresetn must stay low until 4 pclk cycles
-  plus 4 hclk cycles have passed since the later of the two falling edges.
-- While hresetn is low the AHB manager drives htrans IDLE and the
-  interconnect holds hready high.
-- In shift both resets are held high, so that the chains keep their contents.
+- Each reset stays low for at least 4 pclk cycles plus 4 hclk cycles, which is
+  74.8 ns at the func periods, with both clocks running. One figure serves
+  both pins, alone and together.
+- Where the two resets overlap, the length counts from the later of the two
+  falling edges.
+- At power-up both resets are asserted together for at least that length,
+  because the power-up state of the configuration path is cleared only while
+  both are low.
+- While hresetn is low the AHB manager drives htrans IDLE and the interconnect
+  holds hready high.
+- The reset pins must be free of glitches, since any low pulse starts a reset.
 
-presetn alone empties the pixel pipeline and loses the pixels inside it,
-while the tables keep their contents. hresetn alone abandons the AHB transfer
-in progress and leaves the pixels flowing. *Unimak-CSE interface*, section
+presetn alone empties the pixel pipeline, and the pixels inside are lost while
+the tables keep their contents. hresetn alone abandons the AHB transfer in
+progress and leaves the pixels flowing. *Unimak-CSE interface*, section
 Resets, gives the whole behaviour, and *Unimak-CSE specification*, section
-Resets, derives the lengths.
+Resets, derives the length.
+
+Inside the block both pins are bounded by a set_max_delay of 8.0 ns with hold
+left out, and the views give them setup arcs and no hold arcs. The sign-off
+of the d8a0cf4 run gave 1.397 ns of recovery slack at the slow corner, from
+presetn to the first stage of its synchronizer. The chip can time the reset
+pins against those arcs or treat them as asynchronous.
+
+In shift both resets are held high so that the chains keep their contents. In
+test_mode the reset synchronizers are bypassed and a reset acts directly, so
+the minimum length does not apply there beyond the flops' own pulse width.
 
 Scan and test
 =============
 
-Every flop in the block is a scan flop (sg13g2_sdfrbp_1) on one of 17
-chains. Chain k runs from scan_in[k] to scan_out[k]. Chains 0 to 15 are
-clocked by pclk and chain 16 by hclk, so no chain crosses a clock domain and
-there are no lockup latches. A chain holds at most 250 flops. Each scan_out
-port is driven by a buffer of its own (``scan_out_buffer_<k>``) placed beside
-the chain's last flop. The flow writes
-the chain list to ``reports/scan_chains.txt`` with each chain's clock, flop
-count and first and last flop.
+Every flop of the block is a scan flop (sg13g2_sdfrbp_1) on one of 17 chains.
+Chain k runs from scan_in[k] to scan_out[k], and each scan_out port is driven
+by a buffer of its own beside the chain's last flop. No chain crosses a clock
+domain, so there are no lockup latches, and no chain ends on the first stage
+of a synchronizer. The SRAMs are not on the chains, and their BIST pins are
+tied off inside the block.
 
-- Shift: test_mode and scan_en high, both clocks at 40 ns (25 MHz), presetn
-  and hresetn high. Each chain shifts on its own clock.
-- Capture: test_mode high and scan_en low. The reset synchronizers are then
-  bypassed, so the internal resets follow the reset pins.
-- The clock gates pass the clock while scan_en is high, and the SRAMs see
-  their memory enable low while scan_en is high.
-- In func mode test_mode and scan_en must be low.
+.. list-table:: Chains (scan report and flush check of the d8a0cf4 run)
+   :header-rows: 1
 
-The SRAMs are not on the chains. Their BIST pins are tied off inside the
-block and are not brought out.
+   * - Chains
+     - Clock
+     - Flops each
+     - Load time at 40 ns
+   * - 0 to 15
+     - pclk
+     - 225 or 226
+     - 9.04 us for 226
+   * - 16
+     - hclk
+     - 123
+     - 4.92 us
 
-Revisions A0 and A1
-===================
+The chains hold 3,735 flops, 138 of them spare flops. The longest chain has
+226 flops against the specification's 250. The project's scan flush
+simulation shifted every chain through its defined length on the netlist of
+the d8a0cf4 run.
 
-Both revisions are delivered, and A0 ships without the A1 changes. ID.REV
-(bits 3:0 of the ID register at 0x0000) reads 0 in A0 and 1 in A1, so ID reads
-0x43534500 and 0x43534501. A1 zeroes every linearized ink under 4 codes and
-makes STATUS.LIMITED a sticky flag of pixels reduced by the limiter.
+.. list-table:: Test modes
+   :header-rows: 1
 
-A1 is a metal-only change. It rewires spare cells and the tie cells of REV,
-and no cell is added, moved or resized. The two GDS differ only on Metal1
-and above, which the project's layer comparison of the two checks. The
-outline, pins and supply straps are the same in both revisions, so the chip
-top can take either GDS in the same place. Each GDS goes with the timing
-models of its own revision, because A1 adds logic between the linear register
-and the output buffer.
+   * - Mode
+     - test_mode
+     - scan_en
+     - Resets
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - free
+     - 8.70 ns and 10.0 ns
+   * - shift
+     - 1
+     - 1
+     - both high
+     - both 40 ns, each chain on its own clock
+   * - capture
+     - 1
+     - 0
+     - free, synchronizers bypassed
+     - as the tester gives them
 
-Spare map
-=========
+While scan_en is high the clock gates pass the clock and the SRAMs see their
+memory enable low. The shift constraints (``unimak_cse_shift.sdc``) set both
+clocks to 40 ns, hold test_mode, scan_en, presetn and hresetn at 1 by case
+analysis and give every port 10 ns outside. In the sign-off of the d8a0cf4 run
+shift had 6.435 ns of setup slack at the slow corner and 0.056 ns of hold
+slack at the fast corner.
 
-Spare groups of two types are spread over the core on a staggered grid, so
-that every cell and every port pin is within 75 um of a group. The grid is
-sized for about 3.3% of the final standard-cell area. A flop group holds a scan flop, a
-MUX2, an OR2 and an inverter with a tie-low and a tie-high. A gate group
-holds NAND2, NOR2, NOR4, AND2, A21OI and an inverter with a tie-low. The spare
-flops are clocked by pclk, reset by their own tie-high and stitched into the
-chains, so a later change can use them without touching the clock tree or
-the chains.
+Capture has no constraints of its own. Both mode SDCs hold scan_en and
+test_mode constant, so the paths from scan_en to the flops, the clock gates
+and the SRAM enables are not timed, and the views have no arcs on either pin.
+Until capture has constraints, scan_en should change only while both clocks
+are stopped, for long enough to settle across the block.
 
-The flow writes a summary of the spares to ``reports/spares.txt``. It lists
-the number of groups on the grid, the groups added where a placed cell was
-out of reach, the total number of groups, the spare area, the logic area and
-the spare share, and the number of NOR4, NAND2 and AND2 spares in the east
-region, where the A1 change needs them. Each spare cell can be found in the
-final netlist and DEF by its name, ``spare_A_<n>_<cell>`` for a flop group and
-``spare_B_<n>_<cell>`` for a gate group, with its tie nets
-``spare_<type>_<n>_low`` and ``spare_<type>_<n>_high``.
+SRAM corners
+============
+
+The kit characterizes its SRAMs at three corners, and the fast one is colder
+than the standard cells' fast corner. No SRAM Liberty exists at -40 C.
+
+.. list-table:: Liberty pairs at each corner
+   :header-rows: 1
+
+   * - Corner
+     - Standard cells
+     - SRAMs
+   * - slow
+     - slow_1p08V_125C
+     - slow_1p08V_125C
+   * - typical
+     - typ_1p20V_25C
+     - typ_1p20V_25C
+   * - fast
+     - fast_1p32V_m40C
+     - fast_1p32V_m55C
+
+The flow pairs them the same way at every stage. ``flow/config.mk`` puts the
+SRAMs' -55 C files (``ADDITIONAL_FAST_LIBS``) into ``FAST_LIB_FILES`` beside
+the -40 C cell library. In the back end, ``corner_liberty`` and
+``corner_macro_liberty`` in ``flow/backend.tcl`` map the fast corner to
+fast_1p32V_m40C for the cells and fast_1p32V_m55C for the SRAMs, and
+``flow/views.tcl`` writes the fast view with that pair. The limits file names
+no corner of its own, so the sign-off runs the kit's three default corners
+(slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C). At fast_1p32V_m40C it read
+the SRAMs' fast_1p32V_m55C Liberty, as its timing script of the d8a0cf4 run
+shows.
+
+At the top the pairing changes nothing that the chip times. No port path of
+either mode passes through an SRAM. The only port that reaches SRAM pins is
+scan_en, through the memory enables, and both mode SDCs hold it constant. The
+boundary arcs of the fast view are therefore those of -40 C standard cells,
+and the chip's fast corner should read that view.
+
+Inside the block the colder view gives the SRAMs slightly shorter
+clock-to-output and hold times than they have at -40 C. Paths out of the SRAMs
+have a lot of hold slack, and the fast setup slack is large, so only hold at
+the SRAM inputs depends on the pairing. We timed the d8a0cf4 database at the
+fast corner (func, flow's fast parasitics) once with each SRAM view.
+
+.. list-table:: Fast-corner hold at the SRAMs (STA of the d8a0cf4 database)
+   :header-rows: 1
+
+   * - SRAM view
+     - Worst hold at SRAM inputs
+     - SRAM input pins failing
+     - Library hold time at banks/g_bank[2] A_ADDR[7]
+     - Worst hold from SRAM outputs
+   * - fast_1p32V_m55C (as signed off)
+     - +0.083 ns
+     - 0 of 488
+     - 0.320 ns
+     - +1.534 ns
+   * - typ_1p20V_25C (bound)
+     - -0.092 ns
+     - 306 of 488
+     - 0.503 ns
+     - +2.603 ns
+
+The typical view is far from the truth at 1.32 V, and it only shows how
+strongly the SRAM input checks follow the view. If the hold time is taken as
+linear in temperature between the two views, -40 C adds 15/80 of the
+difference, which is 0.034 ns at ``banks/g_bank[2]`` A_ADDR[7] and 0.029 ns
+at ``curves/g_table[3]`` A_DIN[1]. This overstates the step, because the
+typical view is also at the lower voltage. Both pins would keep about 0.05 ns
+of slack. This is an estimate, because the kit has no view to measure it. A
+chip that times the block flat, or holds SRAMs of its own, should pair its
+fast corner the same way and keep a margin of that size at SRAM inputs.
+
+Views
+=====
+
+The views of each stepping have the same names in their own folder. ``make
+views`` writes A0's into ``build/views/a0`` from the final database in
+``build/flow``. ``make a1-views`` will write A1's into ``build/views/a1`` from
+the A1 database in ``build/a1/flow``, and ``make spare-map`` writes the spare
+map of each.
+
+.. list-table:: Views in build/views/a0 and build/views/a1
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - View
+     - File
+     - Contents
+   * - layout
+     - ``unimak_cse.gds``
+     - streamed from the final DEF with the kit's cell and SRAM layouts
+   * - abstract
+     - ``unimak_cse.lef``
+     - outline, pins, supply pins and obstructions, written in the typical
+       session
+   * - timing, slow
+     - ``unimak_cse_slow.lib``
+     - 1.08 V, 125 C, slow parasitics
+   * - timing, typical
+     - ``unimak_cse_typ.lib``
+     - 1.20 V, 25 C, typical parasitics
+   * - timing, fast
+     - ``unimak_cse_fast.lib``
+     - 1.32 V, cells at -40 C and SRAMs at -55 C, fast parasitics
+   * - netlist
+     - ``unimak_cse.v``
+     - final netlist without fill cells
+   * - parasitics
+     - ``unimak_cse_slow.spef``, ``unimak_cse_typ.spef``,
+       ``unimak_cse_fast.spef``
+     - one extraction with the platform's nominal rules. The slow and fast
+       files differ from the typical one only in the header's capacitance
+       unit (1.12 PF and 0.88 PF), so the reader must honour it.
+   * - constraints, func
+     - ``unimak_cse.sdc``
+     - copy of ``constraints/unimak_cse.sdc``
+   * - constraints, shift
+     - ``unimak_cse_shift.sdc``
+     - copy of ``constraints/unimak_cse_shift.sdc``
+   * - spare map
+     - ``spare_map.csv``
+     - written by ``eco/spare_map.tcl`` from the stepping's final database
+
+Each timing view is written in an OpenROAD session of its own with only that
+corner's libraries loaded, because with several corners loaded the fast view
+takes the slow clock-to-output times. The views are written from the func
+constraints with the port drivers left out, so the chip supplies its own, and
+with the clock source latency at 0. They carry the insertion delay of the
+block's own trees. The d8a0cf4 run wrote its views into ``build/views``,
+before the stepping folders existed and without the shift SDC, and the
+figures in these notes come from those files.
+
+For A1 the plan is the same set of files from the A1 database. The A1 sign-off
+configuration keeps the base layers, placement, clock tree, pins and outline of
+A0 frozen, so the A1 abstract must equal A0's, and we will compare the two LEF
+files before hand-off. ``make check-layers`` compares the two GDS on every
+layer below Metal1, Cont included, and must find them equal. The A1 change
+adds logic only between two registers, and REV is a constant, so the boundary
+arcs of the A1 views are expected to stay close to A0's. Still, each GDS goes
+with the timing views, netlist and parasitics of its own stepping.
+
+Spares and metal-only changes
+=============================
+
+Spare groups of two types are spread over the core so that a later change can
+be made in metal alone. Each group has its own tie cells. The inputs of its
+gates sit on the group's tie-low net, and their outputs are left open. The
+gates are marked dont_touch, so repair leaves them in place and at their size.
+
+.. list-table:: Spare groups
+   :header-rows: 1
+
+   * - Type
+     - Cells
+     - Groups in the d8a0cf4 run
+     - In the east region
+   * - A, flop group
+     - sg13g2_sdfrbp_1, sg13g2_mux2_1, sg13g2_or2_1, sg13g2_inv_1,
+       sg13g2_tielo, sg13g2_tiehi
+     - 138
+     - 46
+   * - B, gate group
+     - sg13g2_nand2_1, sg13g2_nor2_1, sg13g2_nor4_1, sg13g2_and2_1,
+       sg13g2_a21oi_1, sg13g2_inv_1, sg13g2_tielo
+     - 145
+     - 54
+
+The groups stand on a staggered grid of 87 um along a row and 74 um between
+rows, the two types alternating, and the spare stage adds a group at any
+placed cell or port pin still out of reach. The spare flops are clocked by
+pclk from clock-tree leaves and are stitched into the chains (their scan
+enable is scan_en), so a change can use one without touching the clock tree or
+the chains. Its D pin sits on the tie-low and its reset on the tie-high.
+
+The d8a0cf4 run holds 283 groups with 1,843 cells, 3.06% of the final
+standard-cell area. The farthest cell, a port buffer on the east edge, stands
+78.4 um from a group against the specification's 75 um, so that run is not
+signed off. The spare stage now holds port pins to 55 um (commit fcbd609),
+which has not yet been through the back end.
+
+A metal-only change uses the spares as follows.
+
+- It takes free cells of the kind it needs near the logic it changes, from
+  the spare map of the latest stepping. A path with little slack takes the
+  cells closest to its registers.
+- It moves the chosen inputs off the group's tie net onto the nets of the
+  change, and connects the output to its loads.
+- It reroutes the touched nets on Metal1 to Metal5. No cell is added, moved or
+  resized, so every layer below Metal1 stays as in the earlier stepping.
+- A spare flop keeps its clock, scan enable and scan input, so clock tree and
+  chains stay intact. Its D pin and, if needed, its reset are rewired.
+- A constant is changed by moving a load from a tie-low to a tie-high net, or
+  back.
+
+The east region holds 54 each of NOR4, NAND2 and AND2 for the A1 zeroing,
+which needs 12, 6 and 12. A1 uses the cells below.
+
+.. list-table:: Spare cells planned for A1
+   :header-rows: 1
+   :widths: 20 46 34
+
+   * - Function
+     - Cells and connections
+     - Place
+   * - zeroing, each lane
+     - two NOR4 on bits 5:2 and 9:6 of the linear register, a NAND2 that
+       combines them, and two AND2 that gate bits 1:0 into both entries of
+       the output buffer
+     - gate groups in the east region nearest the lane's linear register
+   * - zeroing, six lanes
+     - 12 NOR4, 6 NAND2, 12 AND2
+     - east region, of 54 each
+   * - sticky LIMITED
+     - one OR2 of ``limiter/limit_hit`` and the A0 next state, into the D pin
+       of ``limiter/limited``
+     - the flop group nearest the flop, which stands at (1,596.48, 910.98) um
+   * - ID.REV = 1
+     - the load of REV bit 0 moves from its tie-low to the tie-high net of
+       the nearest flop group
+     - next to the ``ahb_slave`` read-data gate
+
+The lane gates take only the functional loads of bits 1:0, and the scan
+inputs stay on the register outputs, so the chains shift as in A0. In A0 the
+paths from the linear register to the output buffer had 7.324 ns of setup
+slack at the slow corner (STA of the d8a0cf4 database with the flow's slow
+parasitics), which covers the three levels of spare gates and their wires.
+The final A0 database holds no tie-high of ``rev_tie``. Each tie cell outside
+the spare groups drives a load, and each REV bit comes from a tie-low beside
+the gate that reads it, which is why REV borrows a spare group's tie-high.
+``limiter/limit_hit`` is kept by name in A0 with its driver and no load.
+
+The spare map (``spare_map.csv``) lists every spare cell of a stepping's final
+database, one row a cell. A first comment line names the database.
+
+.. list-table:: Spare map columns
+   :header-rows: 1
+
+   * - Column
+     - Contents
+   * - group, type
+     - group name (``spare_A_12``) and type, A or B
+   * - east_region
+     - yes when the group lies east of the macros and their halos
+   * - group_x_um, group_y_um
+     - lower left corner of the group
+   * - cell, master
+     - instance name and cell type
+   * - x_um, y_um
+     - cell location
+   * - state
+     - free or used
+   * - connections
+     - for a used cell, its pins and the nets outside the group's ties
+
+A gate counts as used once an input leaves the group's tie nets or its output
+drives a net. A flop counts as used once its D pin leaves them, and a tie cell
+once its net has a load outside the group. Run on the d8a0cf4 database, the
+generator listed 283 groups and 1,843 cells, all free. The A1 map should list
+32 cells in use, which are the 30 lane gates, the OR2 and the tie-high of REV
+bit 0.
+
+Open points
+===========
+
+- A1 has not been built. Its views, spare map, layer comparison and sign-off
+  are planned, and the A1 figures in these notes are the plan.
+- The d8a0cf4 run misses the spare reach by 3.4 um, and its final utilization
+  is 61.2% against 56.94% at placement.
+- Capture mode has no SDC, so scan_en and test_mode are not timed (section
+  Scan and test).
+- Hold at the SRAM inputs at -40 C rests on the -55 C SRAM view and on the
+  estimate in section SRAM corners.
+- Density was not checked, and the block's TopMetal1 covers 8.6% of its
+  area.
+- The views set no pin limits, and their clock tree paths do not follow the
+  chip's clock slew (sections Clocks and Port budgets).

@@ -6,7 +6,8 @@ Unimak-CSE takes CMYK pixels on a 32-bit valid/ready stream in the pclk
 domain and delivers six 10-bit inks on a 60-bit valid/ready stream in the same
 domain. An AHB-Lite subordinate on hclk loads the tables, knots and LIMIT and
 reports status. This note gives everything that can be seen at the ports and
-registers. The arithmetic that produces the inks is given in *Unimak-CSE
+registers, for both steppings, A0 and A1, and names the stepping wherever they
+differ. The arithmetic that produces the inks is given in *Unimak-CSE
 specification*, section Arithmetic.
 
 Ports
@@ -236,6 +237,12 @@ at 8.70 ns. A pixel accepted at edge n appears on ink_valid and ink_data after
 edge n + 14 when there is no back-pressure, and it moves at edge n + 15 if
 ink_ready is high. While ink_ready is low the pixels wait inside, pix_ready
 falls once the output buffer is full, and none is lost.
+
+In A1 an ink whose output curve gives 1, 2 or 3 is delivered as 0, so every
+ink on ink_data is either 0 or 4 to 1023. Each of the six inks is judged on
+its own, and the other inks of the pixel are not affected. A0 delivers the
+curve's value unchanged. Latency and throughput are the same in both
+steppings.
 
 presetn is the one exception to these rules. It drops ink_valid and pix_ready
 at once, and the pixels inside the engine are lost.

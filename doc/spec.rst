@@ -639,9 +639,22 @@ staging, table and response logic of ``cfg_regs``, and 51 on the pipeline
 stages and the SRAM pin and table registers. The early estimate of 25 to 60
 gates assumed no gate per configuration word.
 
-The two clocks are asynchronous. The SRAM clock pins are balanced with their
-address and read registers. Setup and hold are met at the slow corner
+The two clocks are asynchronous. Each SRAM clock pin is clocked ahead of its
+address, write-data and read registers. Setup and hold are met at the slow corner
 (1.08 V, 125 C) with OCV, and hold is also met at the fast corner.
+
+The kit characterizes the SRAMs at slow_1p08V_125C, typ_1p20V_25C and
+fast_1p32V_m55C, so no SRAM view matches the standard cells' fast corner at
+-40 C. The flow and the sign-off pair the -40 C cell library with the -55 C
+SRAM library at the fast corner (``ADDITIONAL_FAST_LIBS`` in
+``flow/config.mk``, ``corner_macro_liberty`` in ``flow/backend.tcl``, and the
+kit's corners in the sign-off), and the block's fast timing view is written
+with the same pair. The colder view gives the SRAMs slightly shorter
+clock-to-output and hold times than at -40 C. The hold at the SRAM input pins
+is the part that depends on it, and the paths out of the SRAMs start with a
+clock-to-output of over a nanosecond. No port path passes through an SRAM, so the block's boundary at
+the fast corner is timed by -40 C cells alone. *Unimak-CSE integration notes*,
+section SRAM corners, gives the hold at the SRAM pins with each view.
 
 The crossings are the request and acknowledge levels, the hclk copy of
 presetn in the bridge, and STATUS.IDLE and STATUS.LIMITED, all into two-flop
@@ -981,8 +994,8 @@ outside. Drivers are sg13g2_buf_4 and loads 20 fF.
        gates and wires add 1.2 to 1.8 ns
      - estimate
 
-The bank read fills most of the period, which is why the read register sits
-at the pins and the SRAM clock is balanced to it. The ink_ready path crosses
+The bank read fills most of the period, which is why each read register is
+placed at its own read-data pin and the SRAM clock runs ahead of it. The ink_ready path crosses
 the die in a single cycle, so the next-count logic sits at the output buffer
 and only the registered copies are spread over the die.
 
@@ -992,8 +1005,12 @@ Clock trees
 pclk and hclk enter on the north edge over the east region. The pclk tree
 reaches the 3,474 flops, the 111 clock gates, the spare flops and the nine
 SRAM clock pins across the whole core. Each clock gate sits with the stage
-registers it drives, and each SRAM clock pin is balanced with its address and
-read registers, because the bank read leaves no room for skew. The hclk tree
+registers it drives. Each SRAM clock pin is taken from a tree net that
+arrives at least 0.8 ns ahead of the SRAM's earliest address or write-data
+register. The SRAM hold times are long (A_DIN 0.98 ns and A_ADDR 0.69 ns at
+the slow corner), so the lead saves delay cells on every input, and the read
+gains the same time, while the inputs keep several nanoseconds of setup slack.
+The tree uses sg13g2_buf_4 at the leaves and sg13g2_buf_8 above them. The hclk tree
 is small and stays in the north-east corner with its 123 flops. Where the
 constraints limit the slew on clock paths, the tree is built to meet the
 limit at the slow corner.
@@ -1085,8 +1102,26 @@ address phase take longer than that, so a STATUS read that follows the
 write's OKAY returns the cleared bit.
 
 ``rev_tie`` drives each REV bit from a sg13g2_tielo and keeps a sg13g2_tiehi
-beside it on a spare net, so a metal change can flip the bit. The A1 change
-rewires spare cells only. No cell is added, moved or resized, and a layer
-comparison must show the two GDS equal below Metal1. In A0 the transfer from
-the linear register to the output buffer is plain, and its slack reserve
-covers three levels of spare gates and their wires.
+beside it on a spare net, so a metal change can flip the bit. The
+floorplan's tie repair gives every other tied input a tie cell of its own and
+removes tie cells without a load, so the eight cells of ``rev_tie`` are held
+out of it, and global placement puts each tie-high beside its tie-low.
+
+The A1 change rewires spare cells only. No cell is added, moved or resized,
+and a layer comparison must show the two GDS equal below Metal1. In A0 the
+transfer from the linear register to the output buffer is plain, and its
+slack reserve covers three levels of spare gates and their wires. Each lane's
+zeroing takes two NOR4 (bits 9:6 and 5:2 at 0), a NAND2 that combines them
+and two AND2 on bits 1:0, so the six lanes need 12 NOR4, 6 NAND2 and 12 AND2
+from the gate groups. The sticky LIMITED needs one OR of limit_hit into the
+flop's input.
+
+The A1 RTL and reference model are the A0 files with the patches in
+``eco/a1`` applied to a copy, and the A0 files stay as frozen.
+``make a1-sources`` builds the copy in ``build/a1/src``, writes the vectors
+again with the A1 model and gives the copy a design.json of its own.
+``make a1-model-check`` runs the model's tests in the copy. The patches keep
+every A0 register and instance name, so the netlist of the metal change can
+be proven equivalent to the A1 RTL. In the A1 RTL the zeroing sits in
+``ink_out`` at the inputs of both buffer entries, and ``rev_tie`` keeps all
+eight tie cells, with bit 0 taken from its tie-high.
