@@ -863,6 +863,14 @@ The design is 23% over the planned 33,000 cells (40,680 against 33,000 at 9
 knots), so the core is larger than the early estimate of 1,970 x 1,230 um.
 Die cost sets the 56%, and the spares come out of it.
 
+The 56% sizes the outline, so it is judged on the placed database, with
+scan, placement repair, port buffers and spares in and before the clock tree:
+standard cells and macros must cover 56% of the core within one point
+(``make check-utilization``). The locked die area follows from that outline.
+The clock tree, hold and electrical repair and the diodes add to the area
+after placement. The final figure is reported with its breakdown by the step
+that added each cell (``make area-growth``), and is not held to 56%.
+
 .. list-table:: Floorplan sizes
    :header-rows: 1
    :widths: 34 40 26
