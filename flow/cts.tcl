@@ -200,17 +200,25 @@ foreach entry $sram_clocks {
     lassign [$iterm getAvgXY] found pin_x pin_y
     set location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]]
     set reach [ord::microns_to_dbu $::env(SRAM_CLOCK_REACH)]
+    # The latest net that still meets the target, else the earliest in reach if that gains on the present one. The
+    # buffer at the pin and its wire add about 0.2 ns.
     set tap ""
     if {$before > $target} {
         set best_arrival -1
+        set earliest ""
+        set earliest_arrival [expr {$before - 0.2}]
         foreach candidate [tree_taps $root] {
             lassign $candidate net arrival x y
-            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-            # The buffer at the pin and its wire add about 0.2 ns
-            if {$distance > $reach || $arrival + 0.2 > $target || $arrival <= $best_arrival} continue
+            if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} continue
+            if {$arrival < $earliest_arrival} {
+                set earliest_arrival $arrival
+                set earliest $net
+            }
+            if {$arrival + 0.2 > $target || $arrival <= $best_arrival} continue
             set best_arrival $arrival
             set tap $net
         }
+        if {$tap eq "" && $earliest ne "" && $earliest_arrival + 0.2 < $before - 0.1} { set tap $earliest }
     }
     if {$tap ne ""} {
         $iterm disconnect
