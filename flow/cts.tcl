@@ -24,6 +24,32 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
     incr port_buffers
 }
 puts "port buffers added: $port_buffers"
+
+# SRAM READ BUFFERS
+# An SRAM output pin may drive 64 fF at the slow corner, and read nets that leave the pin strip came out of routing
+# over it (curves/g_table[2] A_DOUT[5] at 69.3 fF in the run of commit ac4fc3f). Every read pin whose net has more
+# than one load, or a load more than 40 um away, gets a buffer beside the pin.
+set read_buffers 0
+set read_reach [ord::microns_to_dbu 40.0]
+foreach inst [macro_instances] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set loads [lsearch -all -inline -not -exact [$net getITerms] $iterm]
+        set far 0
+        foreach load $loads {
+            lassign [[$load getInst] getLocation] x y
+            if {abs($x - $pin_x) + abs($y - $pin_y) > $read_reach} { set far 1 }
+        }
+        if {[llength $loads] <= 1 && !$far} continue
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] \
+            -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+            -buffer_name sram_read_buffer_$read_buffers -net_name sram_read_net_$read_buffers
+        incr read_buffers
+    }
+}
+puts "SRAM read buffers added: $read_buffers"
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $::env(MAX_WIRE_LENGTH)
 detailed_placement
 estimate_parasitics -placement

@@ -29,12 +29,17 @@ proc count_cells {} {
 set synthesized [count_cells]
 
 # Every flop without a reset and every tied macro pin gets a tie cell of its own. The revision code's tie cells stay as
-# they are, each tie-high unloaded beside its tie-low, so that a metal-only change can move a bit to the tie-high.
+# they are, each tie-high unloaded beside its tie-low, so that a metal-only change can move a bit to the tie-high. They
+# are held only through the tie repair, since global_connect passes over a dont_touch cell and left their supply pins
+# open in the run of commit ac4fc3f.
+set revision_ties {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match revision/* [$inst getName]]} { $inst setDoNotTouch 1 }
+  if {[string match revision/* [$inst getName]]} { lappend revision_ties $inst }
 }
+foreach inst $revision_ties { $inst setDoNotTouch 1 }
 repair_tie_fanout -separation 5 [get_lib_pins sg13g2_tielo/L_LO]
 repair_tie_fanout -separation 5 [get_lib_pins sg13g2_tiehi/L_HI]
+foreach inst $revision_ties { $inst setDoNotTouch 0 }
 set tied [count_cells]
 set cell_count [dict get $synthesized cells]
 set flop_count [dict get $synthesized flops]

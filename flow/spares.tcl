@@ -6,16 +6,15 @@ set core [$block getCoreArea]
 
 # SPARE GROUPS
 # Group A holds a scan flop for a metal-only respin, group B the gates for decoding. The groups alternate on a staggered
-# grid. The pitch is finer than the reach needs so that the spares take about 3.3% of the final cell area: the clock
-# tree and the hold and electrical repair made the final standard-cell area 1.25 times the placed one in the run of
-# commit ab65a8c, so the grid holds about 4.1% of the placed area. Every cell still out of reach, and every port pin
-# (where the port buffers will stand), gets a group of its own.
+# grid. The pitch is set from the final cell area: 739,179 um2 in the run of commit ac4fc3f, where the groups of this
+# grid and those added for reach give about 24,000 um2, or 3.2%. Every cell still out of reach, every port pin (where
+# the port buffers will stand) and every part of the free core gets a group of its own.
 set group_types {
   A {sg13g2_sdfrbp_1 sg13g2_mux2_1 sg13g2_or2_1 sg13g2_inv_1}
   B {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor4_1 sg13g2_and2_1 sg13g2_a21oi_1 sg13g2_inv_1}
 }
-set pitch_x 87.0
-set pitch_y 74.0
+set pitch_x 93.0
+set pitch_y 80.0
 set reach 75.0
 
 set macro_boxes {}
@@ -92,6 +91,16 @@ set port_reach [expr {$reach - 20.0}]
 foreach bterm [$block getBTerms] {
   lassign [$bterm getFirstPinLocation] found pin_x pin_y
   if {$found && ![blocked $pin_x $pin_y]} { lappend cell_points [list $pin_x $pin_y $port_reach] }
+}
+# Clock buffers, repair cells and diodes are added after this stage wherever the core is free (a hold buffer under
+# bank 4 stood 76.2 um from a group in the run of commit ac4fc3f), so the free core is also sampled on a 10 um grid,
+# each sample held to a reach 8 um shorter, which covers every point between samples.
+set sample_step [expr {round(10.0 * $dbu)}]
+set sample_reach [expr {$reach - 8.0}]
+for {set y [expr {[$core yMin] + $sample_step / 2}]} {$y < [$core yMax]} {incr y $sample_step} {
+  for {set x [expr {[$core xMin] + $sample_step / 2}]} {$x < [$core xMax]} {incr x $sample_step} {
+    if {![blocked $x $y]} { lappend cell_points [list $x $y $sample_reach] }
+  }
 }
 set added 0
 foreach point $cell_points {

@@ -12,7 +12,7 @@ CLASSES = [
     ("clock tree buffers", ("clkbuf_", "delaybuf_")),
     ("clock tree dummy loads", ("clkload",)),
     ("clock leaf and fanout repair", ("clock_leaf_", "clock_fanout_", "eco_clock_", "eco2_clock_")),
-    ("SRAM clock buffers", ("sram_clock_",)),
+    ("SRAM clock and read buffers", ("sram_clock_", "sram_read_")),
     ("hold repair", ("hold",)),
     ("setup repair buffers", ("rebuffer", "split", "clone")),
     ("electrical repair buffers", ("wire", "max_length", "max_cap", "load_slew", "fanout")),
