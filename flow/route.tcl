@@ -40,6 +40,10 @@ proc global_step {} {
     # (banks/fanout4716 at 310 and 476 fF), so slew and capacitance are repaired with margin before every pass.
     # The long-wire rule stays with placement and the tree. On global routes it buffered 402 detoured nets in the
     # first pass of the d8a0cf4 run and 930 in all, where the slew and capacitance limits asked for 85.
+    # A weak driver on a long net is where the extracted wires differ most from the global routes: an o21ai_1 left at
+    # 1.1 ns of slew here reached 2.72 ns in the sign-off of commit ac4fc3f, over the Liberty's 2.51 ns. Repair in
+    # this stage works to a flow-only slew limit well inside the Liberty's.
+    set_max_transition $::env(ROUTE_MAX_SLEW) [current_design]
     for {set pass 1} {$pass <= 3} {incr pass} {
         repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN) -verbose
         repair_timing \
