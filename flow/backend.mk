@@ -35,6 +35,7 @@ SRAM_CLOCK_REACH ?= 400
 # The ECO judges clock pins again on the extracted wires, at the slow corner.
 ECO_CLOCK_SINK_SLEW ?= 0.15
 SETUP_SLACK_MARGIN ?= 0.0
+ECO_SETUP_MARGIN ?= 0.1
 
 # Global routes read long nets short and paths up to 1.3 ns fast against the extracted layout, so the repair
 # after global routing works to a setup margin and to 30% below the slew and capacitance limits.
@@ -82,6 +83,7 @@ BACKEND_ENV = \
 	CLOCK_LEAF_RADIUS=$(CLOCK_LEAF_RADIUS) \
 	ECO_CLOCK_SINK_SLEW=$(ECO_CLOCK_SINK_SLEW) \
 	SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN) \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) \
 	ROUTE_SLEW_MARGIN=$(ROUTE_SLEW_MARGIN) \
 	ROUTE_CAP_MARGIN=$(ROUTE_CAP_MARGIN) \

@@ -50,11 +50,14 @@ proc repair_step {} {
         $::env(CLOCK_LEAF_RADIUS) $::env(CLOCK_LEAF_BUFFER) $::env(ECO_NAME)_clock_leaf]"
     puts "clock fanout buffers added by the ECO: [split_clock_fanout 8 $::env(CLOCK_TREE_BUFFER) $::env(ECO_NAME)_clock_fanout]"
 
-    # Setup is mended by sizing and pin swaps only. On a routed database the rebuffering and unbuffering moves
-    # build their trees from stale global routes and stop the resizer (RSZ-0074) or crash it. Hold buffers are free.
+    # Setup is mended with a margin, because the repaired nets are routed again afterwards: a hold delay cell that the
+    # estimate allowed on a crossbar data pin cost that path 0.7 ns once routed, in a trial of the 0.8 ns slew limit.
+    # The hold repair keeps the same margin of setup slack. Setup is mended by sizing and pin swaps only. On a routed
+    # database the rebuffering and unbuffering moves build their trees from stale global routes and stop the resizer
+    # (RSZ-0074) or crash it. Hold buffers are free.
     repair_timing \
         -sequence sizeup,swap \
-        -setup_margin $::env(SETUP_SLACK_MARGIN) \
+        -setup_margin $::env(ECO_SETUP_MARGIN) \
         -hold_margin $::env(HOLD_SLACK_MARGIN) \
         -repair_tns 100 \
         -verbose
