@@ -52,14 +52,19 @@ check-global-place-fails: build/flow/5_global_place.odb
 	else echo "the global placement check refused the bad database, as it must"; fi
 
 # SIGN-OFF
-# Every stage to GDS, the sign-off command at every check, then the project's own checks
-signoff: finish views area-growth
+# A0 through every stage to GDS, the A1 metal change on A0's final database, the views of both, then the sign-off
+# command and the project's own checks on each stepping
+A1_CONFIG := signoff/unimak_cse_a1.toml
+
+signoff: finish views area-growth a1-synth a1-eco a1-views spare-map
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(SIGNOFF) run $(A1_CONFIG) -j $(JOBS) || status=1; \
+	$(MAKE) --no-print-directory checks-a1 || status=1; \
 	exit $$status
 
-handoff: finish views
+handoff: finish views a1-views spare-map
 
 # RUN PICTURES
 # The committed pictures are the flow's own, the routed one reduced to 1,000 pixels across

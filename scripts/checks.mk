@@ -8,15 +8,24 @@ CHECK_FINAL_NETLIST ?= build/flow/6_final.v
 CHECK_PLACED_ODB ?= build/flow/8_place.odb
 CHECK_SCAN_CHAINS ?= build/flow/reports/scan_chains.txt
 CHECK_SPEF ?= build/flow/6_final_CORNER.spef
-CHECK_A1_GDS ?= build/flow_a1/6_final.gds
+CHECK_A1_GDS ?= build/a1/flow/6_final.gds
 SPARE_PREFIX ?= spare_
 
 CHECKS := scan-flush fourstate-reset check-spares check-utilization check-tm2 check-clock-slew
-.PHONY: checks checks-selftest $(CHECKS) check-layers-a0-a1 $(addsuffix -selftest,$(CHECKS) check-layers-a0-a1)
+.PHONY: checks checks-a1 checks-selftest $(CHECKS) check-layers-a0-a1 $(addsuffix -selftest,$(CHECKS) check-layers-a0-a1)
 
 # Every check runs even after one fails, and the target fails if any did.
 checks:
 	@status=0; for check in $(CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+
+# A1 has its own final database, netlist and GDS. Its chains and placed database are A0's. The layer comparison and
+# its refusal of a GDS with one moved cell run with them.
+checks-a1:
+	@status=0; \
+	$(MAKE) --no-print-directory checks CHECK_FINAL_ODB=build/a1/flow/6_final.odb CHECK_FINAL_GDS=build/a1/flow/6_final.gds \
+	  CHECK_FINAL_NETLIST=build/a1/flow/6_final.v CHECK_SPEF=build/a1/flow/6_final_CORNER.spef || status=1; \
+	$(MAKE) --no-print-directory check-layers-a0-a1 check-layers-fails || status=1; \
+	exit $$status
 
 checks-selftest:
 	@status=0; for check in $(CHECKS) check-layers-a0-a1; do $(MAKE) --no-print-directory $$check-selftest || status=1; done; exit $$status
