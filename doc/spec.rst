@@ -1048,22 +1048,27 @@ its own tie cells.
 - A gate group holds NAND2, NOR2, NOR4, AND2, A21OI and an inverter,
   49.0 um2, or 56.2 um2 with its tie-low.
 
-The groups sit on a staggered grid of 101 um along a row and 87 um between
+The groups sit on a staggered grid of 93 um along a row and 80 um between
 rows, with every other row shifted by half a pitch, and the two types
 alternate along each row and from row to row. The farthest point from any
-group is the centre of the circle through three neighbouring groups,
-58.2 um away, well within the specification's 75 um. Sites that fall inside
-a macro or its halo are dropped, and ``flow/spares.tcl`` adds a group at any
-placed cell that is still more than 75 um from one.
+group of the grid is the centre of the circle through three neighbouring
+groups, 53.5 um away. Sites that fall inside a macro or its halo are dropped,
+and ``flow/spares.tcl`` adds a group at any placed cell that is still more
+than 75 um from one, at any port pin more than 55 um from one (the port
+buffers are legalized inside the core later), and at any point of the free
+core, sampled every 10 um, that is more than 67 um from one. The last rule
+covers the clock buffers, repair cells and diodes that are added after the
+spares, wherever they land.
 
-The grid is finer than the reach needs because of the area share. The grid of
-130 by 112 um that suits the planned 33,000 cells would give about 1.5% of
-the logic area, short of the specification's 3.0 to 3.5%. A grid of 95 by
-82 um gave 3.73% at 9 knots, over the bound. At 101 by 87 um the placed
-database holds 229 groups, 20,006 um2 or 3.27% of the logic area (run record
-``runs/03_outline_and_spares.rst``). The share and the largest
-distance are measured by the project's spare check on the placed and final
-databases. The east region holds enough NOR4, NAND2 and AND2 for the A1
+The pitch follows from the share of the final cell area, which includes the
+clock tree and the repair. The final standard-cell area of the clean run of
+commit ac4fc3f was 739,179 um2. The 93 by 80 um grid and the groups added
+for reach give about 24,000 um2 on the placed database of that commit,
+3.2% of that area, against the specification's 3.0 to 3.5%. The grid of
+87 by 74 um that served the earlier back end, whose final area was
+790,719 um2, would give 3.6% once the free core is covered. The share and
+the largest distance are measured by the project's spare check on the final
+database. The east region holds enough NOR4, NAND2 and AND2 for the A1
 zeroing of six lanes. The groups are placed after global placement and before
 clock tree synthesis and scan stitching, so their flops sit on clock leaves
 and on chains.
