@@ -7,7 +7,7 @@ BACKEND_DIR := $(abspath build/backend)
 BACKEND_VIEWS_DIR := $(abspath build/views/a0)
 BACKEND_DESIGN := unimak_cse
 BACKEND_PLACE_STAGE ?= 8_place
-FINISH_SOURCE ?= 5_4_eco
+FINISH_SOURCE ?= 5_5_eco
 BACKEND_SDC := constraints/unimak_cse.sdc
 BACKEND_SCRIPTS := flow/backend.tcl $(BACKEND_SDC)
 BACKEND_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
@@ -101,7 +101,7 @@ cts: $(BACKEND_FLOW_DIR)/4_cts.odb
 grt: $(BACKEND_FLOW_DIR)/5_1_grt.odb
 route: $(BACKEND_FLOW_DIR)/5_2_route.odb
 finish: $(BACKEND_FLOW_DIR)/6_final.gds
-eco: $(BACKEND_FLOW_DIR)/5_4_eco.odb
+eco: $(BACKEND_FLOW_DIR)/5_5_eco.odb
 
 $(BACKEND_DIR)/reports $(BACKEND_DIR)/logs $(BACKEND_VIEWS_DIR):
 	mkdir -p $@
@@ -117,7 +117,7 @@ $(BACKEND_FLOW_DIR)/5_1_grt.odb: $(BACKEND_FLOW_DIR)/4_cts.odb flow/route.tcl $(
 $(BACKEND_FLOW_DIR)/5_2_route.odb: $(BACKEND_FLOW_DIR)/5_1_grt.odb
 	ROUTE_STEP=detailed $(BACKEND_OPENROAD) -log $(BACKEND_DIR)/logs/5_2_route.log flow/route.tcl
 
-# Two ECO rounds: the second starts from the first one's routed result and touches far fewer nets
+# ECO rounds: each starts from the one before it, routed, and touches far fewer nets
 $(BACKEND_FLOW_DIR)/5_3_eco.odb: $(BACKEND_FLOW_DIR)/5_2_route.odb flow/eco.tcl flow/clock_repair.tcl $(BACKEND_SCRIPTS)
 	ECO_STEP=extract ECO_INPUT=5_2_route ECO_OUTPUT=5_3_eco ECO_NAME=eco \
 	  $(BACKEND_OPENROAD) -log $(BACKEND_DIR)/logs/5_3_eco_extract.log flow/eco.tcl
@@ -129,6 +129,14 @@ $(BACKEND_FLOW_DIR)/5_4_eco.odb: $(BACKEND_FLOW_DIR)/5_3_eco.odb
 	  $(BACKEND_OPENROAD) -log $(BACKEND_DIR)/logs/5_4_eco_extract.log flow/eco.tcl
 	ECO_STEP=repair ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco ECO_NAME=eco2 \
 	  $(BACKEND_OPENROAD) -log $(BACKEND_DIR)/logs/5_4_eco.log flow/eco.tcl
+
+# Each round's repaired nets lose some slack once routed again (+0.185 ns repaired, -0.003 ns extracted in the second
+# round of the 9602349 run), so a third round mends what the second leaves.
+$(BACKEND_FLOW_DIR)/5_5_eco.odb: $(BACKEND_FLOW_DIR)/5_4_eco.odb
+	ECO_STEP=extract ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco ECO_NAME=eco3 \
+	  $(BACKEND_OPENROAD) -log $(BACKEND_DIR)/logs/5_5_eco_extract.log flow/eco.tcl
+	ECO_STEP=repair ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco ECO_NAME=eco3 \
+	  $(BACKEND_OPENROAD) -log $(BACKEND_DIR)/logs/5_5_eco.log flow/eco.tcl
 
 BACKEND_FINAL := $(addprefix $(BACKEND_FLOW_DIR)/6_final,.odb .def .v .gds _slow.spef _typ.spef _fast.spef)
 

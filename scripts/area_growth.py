@@ -11,7 +11,7 @@ import sys
 CLASSES = [
     ("clock tree buffers", ("clkbuf_", "delaybuf_")),
     ("clock tree dummy loads", ("clkload",)),
-    ("clock leaf and fanout repair", ("clock_leaf_", "clock_fanout_", "eco_clock_", "eco2_clock_")),
+    ("clock leaf and fanout repair", ("clock_leaf_", "clock_fanout_", "eco_clock_", "eco2_clock_", "eco3_clock_")),
     ("SRAM clock and read buffers", ("sram_clock_", "sram_read_")),
     ("hold repair", ("hold",)),
     ("setup repair buffers", ("rebuffer", "split", "clone")),
