@@ -13,11 +13,13 @@ odb = "$layout/6_final.odb"
 gds = "$layout/6_final.gds"
 
 # FROZEN A0 LAYOUT
-# Spares are rewired on the signal metals only, so every cell, the clock tree, the pins and the outline stay as A0's
+# Spares are rewired on the signal metals only, so every cell, the clock tree, the pins and the outline stay as A0's.
+# The layers listed are held as A0's too: the supply grid's TopMetal1 and its vias, and TopMetal2, which is the chip's.
+# Metal1 to Metal5 and their vias carry the change.
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["base_layers", "placement", "clock_tree", "pins", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 # MODES
 [[mode]]
