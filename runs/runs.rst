@@ -130,3 +130,23 @@ standard-cell area with spares, without macros.
      - 0
      - 790,719
      - 08
+   * - clean run, area and margin changes
+     - ac4fc3f
+     - routed, GDS, views, sign-off
+     - +0.006
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 739,179
+     - 09
+   * - clean run, both steppings
+     - 9602349
+     - routed, GDS, views, A1 ECO, sign-off of both
+     - -0.003
+     - -0.003
+     - +0.043
+     - 0
+     - 0
+     - 742,511
+     - 10

@@ -1,0 +1,161 @@
+Clean run of both steppings
+===========================
+
+``make signoff`` in a fresh clone of commit 9602349, with an empty build
+folder, pinned at 8 flow and 6 back-end threads and unchanged during the run,
+built A0 from synthesis to GDS and views, then A1 as a metal-only change of
+A0's final database, and ran the sign-off command and the own checks on each.
+It carried every change of record 09 and the fixes that the ac4fc3f run
+called for.
+
+Stages
+------
+
+.. list-table:: A0 setup and hold by stage, flow extraction
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - hold WNS (ns)
+   * - tree
+     - -0.103
+     - -0.13
+     - +0.067 (fast)
+   * - global route, after repair
+     - +0.275
+     - 0
+     - +0.051 (fast)
+   * - routed, before the ECO
+     - -0.430
+     - -6.17
+     - -0.050
+   * - first ECO round, repaired (estimate)
+     - +0.107
+     - 0
+     - +0.080 (fast)
+   * - after the first round, extracted (1,027 nets routed again)
+     - -0.170
+     - -1.12
+     - -0.020 (fast)
+   * - second ECO round, repaired (estimate)
+     - +0.185
+     - 0
+     - +0.081 (fast)
+   * - final, extracted (315 nets routed again)
+     - -0.003
+     - -0.00
+     - +0.070 (fast)
+
+The routed database again missed the goal of meeting setup before the ECO.
+Each ECO round gives back about 0.3 ns once its nets are routed again, so the
+second round, with its 0.1 ns margin, ended 3 ps short.
+
+Area
+----
+
+.. list-table:: Growth from placement to the final database, commit 9602349
+   :header-rows: 1
+
+   * - class
+     - cells
+     - area (um2)
+   * - clock tree buffers
+     - 1,248
+     - 28,439
+   * - clock tree dummy loads
+     - 298
+     - 2,107
+   * - clock leaf and fanout repair
+     - 182
+     - 2,823
+   * - SRAM clock and read buffers
+     - 56
+     - 813
+   * - hold repair
+     - 945
+     - 15,431
+   * - setup repair buffers
+     - 410
+     - 4,142
+   * - electrical repair buffers
+     - 502
+     - 8,085
+   * - port buffers
+     - 183
+     - 2,656
+   * - antenna diodes
+     - 98
+     - 533
+   * - resized cells (area change)
+     - 518
+     - 1,860
+   * - removed cells
+     - 10
+     - -73
+   * - total
+     - 4,450
+     - 66,817
+
+Standard cells: 675,693 um2 placed, 742,511 um2 final (+9.9%, against
++17.0% in record 08). The 1.0 ns routed slew limit brought the electrical
+buffers back up from 1,851 to 8,085 um2. Workload power at typical is
+10.19 mW (12.89 mW in record 08), 5.54 mW of it in the clock network.
+
+Sign-off, A0
+------------
+
+::
+
+    FAIL  slack        35 of 36 items passed
+    FAIL  clocks       15 of 16 items passed
+    SIGNOFF FAIL unimak_cse (not signed off): 27 passed; failed: slack, clocks, record
+
+- slack: setup at the slow corner is -0.003181 ns on one endpoint,
+  ``banks/read_rotation[2]`` to ``crossbar/slot_data[69]``, the crossbar
+  select path of record 09.
+- clocks: port skew at the slow corner is 0.565 ns against 0.5 ns, on
+  ``sort/channel_fraction[1]`` (3.114 ns against a mean of 2.549 ns), 2 of
+  153 port registers. Its clock passes five delay buffers of the tree's
+  balance of gated branches, a leaf, one more delay buffer, the sort clock
+  gate and a level that the fanout split added. The flow moves clock gates up
+  such chains for late port registers before routing, but its own list of
+  port registers, taken from the ports that carry a budget, does not hold the
+  sort registers that the sign-off counts.
+- record: cell area and power moved from the recorded figures, as intended.
+
+Everything else passed, drc and lvs included: grid and ir (0.053% on VDD,
+0.038% on VSS) with the revision tie cells now on their supplies, electrical
+with the SRAM read buffers and the routed slew limit, hold (+0.0425 ns).
+
+Own checks on A0: scan flush PASS (17 chains, 3,736 cells, longest 226),
+four-state reset PASS, spares PASS (3.23% of 742,511 um2, farthest cell
+68.8 um from a group, 278 groups), utilization PASS (56.93% at placement),
+TopMetal2 PASS, clock slew N/A (no clock-path limit in the SDC).
+
+Stepping A1
+-----------
+
+The ECO used 31 spare cells: 12 NOR4, 6 NAND2 and 12 AND2 from the east
+region for the six lanes, and the OR2 of a flop group beside the limiter for
+LIMITED. REV bit 0 moved to ``revision/tie_bit[0].tie_high``. No cell was
+added, moved or resized (the command's figures cells_added and cells_moved
+are 0), and 116 nets were routed again.
+
+::
+
+    FAIL  frozen       5 of 14 items passed
+    SIGNOFF FAIL unimak_cse_a1 (not signed off): 27 passed; failed: frozen, slack, clocks, record
+
+- frozen: the configuration listed Metal1 to Metal5 and their vias under
+  ``layers``, which holds the listed layers to A0's, so every wire of the
+  change failed. The table now holds TopMetal1, TopMetal2 and their vias,
+  and ``signoff run --only frozen`` with it on the same A1 database passed
+  9 of 9 (commit a693577).
+- slack and clocks: A0's, unchanged by the ECO.
+- record: A1 had no row in ``runs/signoff.csv`` yet.
+
+bench, gatesim, equivalence to the resynthesized A1 RTL, rtl, structure,
+crossings, routing, antenna, ir, drc and lvs passed on A1. Own checks on A1:
+scan flush, four-state reset, spares, utilization and TopMetal2 PASS, clock
+slew N/A.
