@@ -157,11 +157,13 @@ proc save_layout_picture {name {heat_map ""}} {
 }
 
 # PORT REGISTERS
-# Registers on paths to and from the ports that carry a budget, found from their ports by name
+# Registers on paths to and from the ports that carry a budget, found from their ports by name. The scan ports count
+# too, since the sign-off judges port skew at every register that a port reaches: the chain end
+# sort/channel_fraction[1] drives scan_out[5] and stood 0.565 ns after the mean in the run of commit 9602349.
 proc port_registers {} {
     set inputs [get_ports {pix_valid pix_data[*] pix_eol pix_eop ink_ready hsel haddr[*] htrans[*] hwrite hsize[*]
-                           hwdata[*] hready}]
-    set outputs [get_ports {pix_ready ink_valid ink_data[*] ink_eol ink_eop hrdata[*] hreadyout hresp}]
+                           hwdata[*] hready scan_in[*]}]
+    set outputs [get_ports {pix_ready ink_valid ink_data[*] ink_eol ink_eop hrdata[*] hreadyout hresp scan_out[*]}]
     set registers {}
     foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
         set cell [get_cells -quiet -of_objects $pin]
