@@ -159,3 +159,28 @@ bench, gatesim, equivalence to the resynthesized A1 RTL, rtl, structure,
 crossings, routing, antenna, ir, drc and lvs passed on A1. Own checks on A1:
 scan flush, four-state reset, spares, utilization and TopMetal2 PASS, clock
 slew N/A.
+
+Third ECO round
+---------------
+
+The second round had repaired to +0.185 ns and read -0.003 ns once its 315
+nets were routed again. A third round (``5_5_eco``, commit 22e769e) ran on a
+copy of this build, the clone brought forward to that commit, so that make
+rebuilt only the third round and what follows it. A1's frozen table was
+corrected in that copy (commit a693577) before its A1 sign-off ran::
+
+    5_5_eco_before slow: setup WNS -0.003 TNS -0.00, hold WNS 0.137 TNS 0.00
+    5_5_eco_repaired slow: setup WNS 0.145 TNS 0.00, hold WNS 0.137 TNS 0.00
+    ECO nets routed again: 80
+    6_final slow: setup WNS 0.148 TNS 0.00, hold WNS 0.147 TNS 0.00
+    SIGNOFF FAIL unimak_cse (not signed off): 28 passed; failed: clocks, record
+
+Setup is +0.148 ns and hold +0.045 ns at sign-off, with 742,589 um2 of
+standard cells and 10.19 mW. Port skew reads 0.561 ns on the same register.
+The own checks passed again (spares 3.23%, 68.8 um).
+
+The port registers that miss are scan chain ends: ``sort/channel_fraction[1]``
+drives ``scan_out[5]``, and the sign-off counts every register that a port
+reaches. The flow's clock-gate pull-in before global routing now takes the
+scan ports' registers too (commit 5d8d451). That change has not been through
+the back end.
