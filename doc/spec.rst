@@ -1013,9 +1013,10 @@ Clock trees
 pclk and hclk enter on the north edge over the east region. The pclk tree
 reaches the 3,474 flops, the 111 clock gates, the spare flops and the nine
 SRAM clock pins across the whole core. Each clock gate sits with the stage
-registers it drives. Each SRAM clock pin is taken from a tree net that
-arrives at least 0.8 ns ahead of the SRAM's earliest address or write-data
-register. The SRAM hold times are long (A_DIN 0.98 ns and A_ADDR 0.69 ns at
+registers it drives. Each SRAM clock pin is taken, through a buffer beside
+the pin, from a net of its own tree within 400 um that arrives at least
+0.8 ns ahead of the SRAM's earliest address or write-data register, or from
+the earliest such net where none is that early. The SRAM hold times are long (A_DIN 0.98 ns and A_ADDR 0.69 ns at
 the slow corner), so the lead saves delay cells on every input, and the read
 gains the same time, while the inputs keep several nanoseconds of setup slack.
 The tree uses sg13g2_buf_4 at the leaves and sg13g2_buf_8 above them. The hclk tree
