@@ -2,23 +2,25 @@
 Unimak-CSE integration notes
 ============================
 
-Unimak-CSE is the six-ink color separation engine of the press controller.
-The chip carries four instances of ``unimak_cse``, one per head segment, each
+Unimak-CSE is the six-ink color separation engine of the press controller. The
+chip carries four instances of ``unimak_cse``, one per head segment, each
 hardened flat on IHP SG13G2 as one hard block with nine SRAMs inside. The
 block is delivered in two steppings. A0 is the frozen design. A1 is a
 metal-only change of A0 that sets inks under 4 codes to 0, makes
 STATUS.LIMITED sticky and reads ID.REV as 1. Both steppings have the same
 outline, pins and supply straps, so the chip top places either GDS in the same
-place, and each GDS goes with the timing views of its own stepping. What is seen
-at the ports and registers is given in *Unimak-CSE interface*, and the design
-in *Unimak-CSE specification*.
+place, and each GDS goes with the timing views of its own stepping. What is
+seen at the ports and registers is given in *Unimak-CSE interface*, and the
+design in *Unimak-CSE specification*.
 
-Measured figures come from the final database of commit d8a0cf4, made by the
-clean-checkout run of ``runs/08_clean_signoff.rst``, from the views written
-from that database and from the sign-off command's report on it. We call this
-the d8a0cf4 run below. Each of its figures will be replaced by the closing
-run's figure for A0 and for A1. A1 has not been built yet, so everything said
-about A1 here is the plan.
+Measured figures come from the clean run of commit 9602349
+(runs/10_clean_a0_a1.rst). That run built A0 from synthesis to GDS, then A1 as
+a metal-only change of A0's final database, wrote the views of both and ran
+the sign-off command on each. The figures are taken from the two final
+databases, from the views written from them and from the sign-off reports, and
+they are A0's unless A1 is named. Neither stepping is signed off. Both miss
+setup at the slow corner by 3 ps and the port skew limit of 0.5 ns (0.565 ns
+on ``sort/channel_fraction[1]``), as listed under Open points.
 
 Outline and pins
 ================
@@ -29,7 +31,7 @@ and north edges, and the south edge has none. Each edge holds its pins in
 order at a fixed pitch, each bus from bit 0 upwards, running south to north on
 the west and east edges and west to east on the north edge.
 
-.. list-table:: Signal pins (abstract of the d8a0cf4 run)
+.. list-table:: Signal pins, abstract of the clean run of commit 9602349 (runs/10_clean_a0_a1.rst)
    :header-rows: 1
    :widths: 9 45 7 9 9 21
 
@@ -80,7 +82,7 @@ Power
 The supply pins of the block are its vertical TopMetal1 straps, each pin the
 full length of its strap.
 
-.. list-table:: Supply pins (abstract of the d8a0cf4 run)
+.. list-table:: Supply pins, abstract of the clean run of commit 9602349 (runs/10_clean_a0_a1.rst)
    :header-rows: 1
 
    * - Net
@@ -103,15 +105,16 @@ full length of its strap.
      - 2.2 um
      - 50.4 um
      - x = 18.58 um
-     - y = 6.93 to 1,308.51 um
+     - y = 7.34 to 1,308.10 um
 
 A VSS strap and the VDD strap east of it are 22.0 um apart, so the two nets
 alternate every 25.2 um. Inside, the straps reach the Metal1 rails, and over
 each SRAM horizontal Metal5 straps cross the macro's vertical Metal4 supply
 stripes and connect up to TopMetal1. The SRAM array supply (VDDARRAY!) joins
-VDD inside the block. The block draws nothing on TopMetal2 or TopVia2. The GDS
-of the d8a0cf4 run holds no shape on either layer (KLayout, layers 134 and
-133), and the project's TopMetal2 check passed on it.
+VDD inside the block. The block draws nothing on TopMetal2 or TopVia2. The A0
+and A1 GDS of the clean run of commit 9602349 (runs/10_clean_a0_a1.rst) hold
+no shape on either layer (KLayout, layers 134 and 133), and the project's
+TopMetal2 check passed on both.
 
 The chip joins the block from its own TopMetal2 grid. We expect TopMetal2
 straps running east to west across the block, each dropping TopVia2 onto the
@@ -138,7 +141,7 @@ pins within the rest of the chip's budget. The sign-off analysis holds every
 TopMetal1 pin at the supply along its whole length. The drop along a pin
 between the chip's TopVia2 rows is therefore part of the chip's share.
 
-.. list-table:: Static IR drop at the typical corner (sign-off of the d8a0cf4 run, 12.89 mW workload)
+.. list-table:: Static IR drop at the typical corner, sign-off of the clean run of commit 9602349 (runs/10_clean_a0_a1.rst), 10.19 mW workload
    :header-rows: 1
 
    * - Rail
@@ -147,18 +150,21 @@ between the chip's TopVia2 rows is therefore part of the chip's share.
      - Worst place
    * - VDD
      - 3% (36 mV)
-     - 0.069% (0.826 mV)
-     - a buffer at (789.1, 691.3) um
+     - 0.053% (0.636 mV)
+     - a pclk delay buffer at (1,161.6, 766.9) um
    * - VSS
      - 3% (36 mV)
-     - 0.050% (0.596 mV)
-     - a pclk leaf buffer at (1,603.0, 726.1) um
+     - 0.038% (0.453 mV)
+     - a pclk delay buffer at (769.4, 612.7) um
 
-TopMetal1 covers 8.6% of the block's area (KLayout, GDS of the d8a0cf4 run),
-the block carries no TopMetal1 fill, and the abstract blocks TopMetal1 for the
-chip. The global TopMetal1 density of at least 25% (TM1.c, section 5.22) must
-therefore be reached over the chip with the block at 8.6%. The DRC of the
-d8a0cf4 run did not check density.
+The sign-off of A1 gave the same drops at the same cells.
+
+TopMetal1 covers 8.6% of the block's area in the A0 and A1 GDS of the clean
+run of commit 9602349 (runs/10_clean_a0_a1.rst) (KLayout), the block carries
+no TopMetal1 fill, and the abstract blocks TopMetal1 for the chip. The global
+TopMetal1 density of at least 25% (TM1.c, section 5.22) must therefore be
+reached over the chip with the block at 8.6%. The sign-off DRC of that run did
+not check density.
 
 Clocks
 ======
@@ -187,7 +193,7 @@ other. Neither is divided or generated inside the block. Every crossing
 between them lies inside the block and is bounded there by a set_max_delay of
 8.0 ns.
 
-.. list-table:: Clock insertion delay inside the block (ns, d8a0cf4 run)
+.. list-table:: Clock insertion delay inside the block (ns), the clean run of commit 9602349 (runs/10_clean_a0_a1.rst)
    :header-rows: 1
 
    * - Corner
@@ -196,37 +202,43 @@ between them lies inside the block and is bounded there by a set_max_delay of
      - pclk, mean arrival
      - hclk, mean arrival
    * - slow, 1.08 V, 125 C
-     - 1.910 to 2.797
-     - 0.385 to 0.399
-     - 2.477
-     - 0.498
+     - 1.110 to 2.962
+     - 0.422 to 0.433
+     - 2.549
+     - 0.522
    * - typical, 1.20 V, 25 C
-     - 1.246 to 1.985
-     - 0.247 to 0.262
-     - 1.617
-     - 0.315
+     - 0.704 to 1.832
+     - 0.265 to 0.275
+     - 1.580
+     - 0.322
    * - fast, 1.32 V, -40 C
-     - 0.880 to 1.493
-     - 0.170 to 0.186
-     - 1.124
-     - 0.212
+     - 0.485 to 1.224
+     - 0.178 to 0.187
+     - 1.039
+     - 0.211
 
 The model figures are the rising-edge min_clock_tree_path and
-max_clock_tree_path of the three Liberty views. The earliest pclk sink is an
-SRAM clock pin. The views are written without a driver at the clock pins and
-without derate, and their clock tree paths are scalars, so they do not follow
-the slew that the chip delivers. The mean arrival is the sign-off command's
-average over the registers, with an sg13g2_buf_4 at the pin, 5% OCV and the
-command's own extraction. In STA on the same database with the flow's slow
-parasitics, a buf_4 at the clock pins alone added 0.19 ns to pclk and 0.11 ns
-to hclk against the model.
+max_clock_tree_path of the three A0 Liberty views. A1's views give the same
+figures to within 0.1 ps. The earliest pclk sink is an SRAM clock pin
+(``banks/g_bank[1]``), because each SRAM clock is taken from the tree at least
+0.8 ns ahead of the SRAM's input registers. The views are written without a
+driver at the clock pins and without derate, and their clock tree paths are
+scalars, so they do not follow the slew that the chip delivers. The mean
+arrival is the sign-off command's average over the registers, with an
+sg13g2_buf_4 at the pin, 5% OCV and the command's own extraction. In STA on
+A0's final database of that run with the flow's slow parasitics, a buf_4 at the clock pins
+alone added 0.19 ns to the mean pclk arrival and 0.10 ns to the mean hclk
+arrival.
 
 The port budgets below count from the mean arrival, so the chip should balance
 its tree to it. A chip register that talks to the block should be clocked at
 the same time as the block's registers, which is the mean arrival after the
-edge at the block's clock pin. The registers on port paths lie within
-0.371 ns of the mean for pclk and 0.007 ns for hclk at the slow corner
-(sign-off limit 0.5 ns). We recommend a strong clock buffer close to each
+edge at the block's clock pin. At the slow corner the registers on port
+paths lie within 0.006 ns of the mean for hclk and within 0.565 ns for pclk,
+against the sign-off limit of 0.5 ns. The pclk figure misses the limit at
+``sort/channel_fraction[1]`` (3.114 ns against the mean of 2.549 ns), and 2
+of the 153 pclk port registers are over it. The port slacks below are timed
+with these arrivals. We recommend a strong clock buffer close to each
 clock pin, because a slow edge at the pin adds delay that the views do not
 show.
 
@@ -316,7 +328,7 @@ the die in one cycle to the hold copy at the west edge and to the SRAM read
 enables, so the chip must keep within its 3.9 ns. The other ports have time
 to spare inside.
 
-.. list-table:: Port paths with the least slack (sign-off of the d8a0cf4 run, func)
+.. list-table:: Port paths with the least slack, A0 sign-off of the clean run of commit 9602349 (runs/10_clean_a0_a1.rst), func
    :header-rows: 1
 
    * - Check
@@ -325,24 +337,26 @@ to spare inside.
      - Path
    * - input setup
      - slow
-     - 0.224 ns
-     - ink_ready to ``banks/g_bank[4].ren``
+     - 0.812 ns
+     - ink_ready to ``banks/g_bank[2].ren``
    * - output setup
      - slow
-     - 1.596 ns
-     - ``banks/table_select[3]`` to scan_out[11]
+     - 2.047 ns
+     - ``banks/g_bank[2].captured[23]`` to scan_out[0]
    * - input hold
      - fast
-     - 0.108 ns
-     - scan_in[16] to the scan input of ``limited_copy/stage1``
+     - 0.043 ns
+     - scan_in[4] to the scan input of ``crossbar/slot_data[56]``
    * - output hold
      - fast
-     - 0.127 ns
-     - ``output_stage/ink_data[11]`` to ink_data[11]
+     - 0.177 ns
+     - ``output_stage/ink_data[27]`` to ink_data[27]
+
+The sign-off of A1 found the same paths within 0.001 ns.
 
 The boundary arcs of the views are referenced to the clock pin and include the
 insertion delay. At the fast corner the input hold arcs reach 0.81 ns after
-the pclk pin (scan_in), which lies under the 1.12 ns mean arrival, so a chip
+the pclk pin (scan_in), which lies under the 1.04 ns mean arrival, so a chip
 that balances to the mean arrival meets them with no delay outside. A chip
 that balances to the pin instead sees up to 0.81 ns of hold to fix on those
 inputs.
@@ -352,7 +366,7 @@ the chip's timer will not flag an overload. The chip should keep to the
 conditions of the sign-off, which are a driver of at least sg13g2_buf_4
 strength near each input pin and about 20 fF on each output. Input pin
 capacitance in the slow view is at most 0.101 pF (scan_in), and pix_valid and
-pclk are close to 0.10 pF.
+pclk are close to 0.09 pF.
 
 The hand-off SDCs are the block's own constraints. They take the clock
 reference of the budgets from the sign-off command's procedures
@@ -386,10 +400,11 @@ Resets, gives the whole behaviour, and *Unimak-CSE specification*, section
 Resets, derives the length.
 
 Inside the block both pins are bounded by a set_max_delay of 8.0 ns with hold
-left out, and the views give them setup arcs and no hold arcs. The sign-off
-of the d8a0cf4 run gave 1.397 ns of recovery slack at the slow corner, from
-presetn to the first stage of its synchronizer. The chip can time the reset
-pins against those arcs or treat them as asynchronous.
+left out, and the views give them setup arcs and no hold arcs. The A0 sign-off
+of the clean run of commit 9602349 (runs/10_clean_a0_a1.rst) gave 1.349 ns of
+recovery slack at the slow corner, from presetn to the first stage of its
+synchronizer. The chip can time the reset pins against those arcs or treat
+them as asynchronous.
 
 In shift both resets are held high so that the chains keep their contents. In
 test_mode the reset synchronizers are bypassed and a reset acts directly, so
@@ -405,7 +420,7 @@ domain, so there are no lockup latches, and no chain ends on the first stage
 of a synchronizer. The SRAMs are not on the chains, and their BIST pins are
 tied off inside the block.
 
-.. list-table:: Chains (scan report and flush check of the d8a0cf4 run)
+.. list-table:: Chains, scan report and flush check of the clean run of commit 9602349 (runs/10_clean_a0_a1.rst)
    :header-rows: 1
 
    * - Chains
@@ -421,10 +436,10 @@ tied off inside the block.
      - 123
      - 4.92 us
 
-The chains hold 3,735 flops, 138 of them spare flops. The longest chain has
+The chains hold 3,736 flops, 139 of them spare flops. The longest chain has
 226 flops against the specification's 250. The project's scan flush
-simulation shifted every chain through its defined length on the netlist of
-the d8a0cf4 run.
+simulation shifted every chain through its defined length on the A0 and the
+A1 netlist of that run.
 
 .. list-table:: Test modes
    :header-rows: 1
@@ -453,9 +468,9 @@ the d8a0cf4 run.
 While scan_en is high the clock gates pass the clock and the SRAMs see their
 memory enable low. The shift constraints (``unimak_cse_shift.sdc``) set both
 clocks to 40 ns, hold test_mode, scan_en, presetn and hresetn at 1 by case
-analysis and give every port 10 ns outside. In the sign-off of the d8a0cf4 run
-shift had 6.435 ns of setup slack at the slow corner and 0.056 ns of hold
-slack at the fast corner.
+analysis and give every port 10 ns outside. In the A0 sign-off of the clean
+run of commit 9602349 (runs/10_clean_a0_a1.rst) shift had 6.358 ns of setup
+slack at the slow corner and 0.043 ns of hold slack at the fast corner.
 
 Capture has no constraints of its own. Both mode SDCs hold scan_en and
 test_mode constant, so the paths from scan_en to the flops, the clock gates
@@ -493,8 +508,8 @@ fast_1p32V_m40C for the cells and fast_1p32V_m55C for the SRAMs, and
 ``flow/views.tcl`` writes the fast view with that pair. The limits file names
 no corner of its own, so the sign-off runs the kit's three default corners
 (slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C). At fast_1p32V_m40C it read
-the SRAMs' fast_1p32V_m55C Liberty, as its timing script of the d8a0cf4 run
-shows.
+the SRAMs' fast_1p32V_m55C Liberty, as its timing script in the clean run of
+commit 9602349 (runs/10_clean_a0_a1.rst) shows.
 
 At the top the pairing changes nothing that the chip times. No port path of
 either mode passes through an SRAM. The only port that reaches SRAM pins is
@@ -505,44 +520,47 @@ and the chip's fast corner should read that view.
 Inside the block the colder view gives the SRAMs slightly shorter
 clock-to-output and hold times than they have at -40 C. Paths out of the SRAMs
 have a lot of hold slack, and the fast setup slack is large, so only hold at
-the SRAM inputs depends on the pairing. We timed the d8a0cf4 database at the
-fast corner (func, flow's fast parasitics) once with each SRAM view.
+the SRAM inputs depends on the pairing. We timed A0's final database of the
+clean run of commit 9602349 (runs/10_clean_a0_a1.rst) at the fast corner
+(func, flow's fast parasitics) once with each SRAM view.
 
-.. list-table:: Fast-corner hold at the SRAMs (STA of the d8a0cf4 database)
+.. list-table:: Fast-corner hold at the SRAMs, STA of A0's final database of the clean run of commit 9602349 (runs/10_clean_a0_a1.rst)
    :header-rows: 1
 
    * - SRAM view
      - Worst hold at SRAM inputs
      - SRAM input pins failing
-     - Library hold time at banks/g_bank[2] A_ADDR[7]
+     - Library hold time at banks/g_bank[3] A_ADDR[0]
      - Worst hold from SRAM outputs
    * - fast_1p32V_m55C (as signed off)
-     - +0.083 ns
+     - +0.086 ns
      - 0 of 488
-     - 0.320 ns
-     - +1.534 ns
+     - 0.284 ns
+     - +1.326 ns
    * - typ_1p20V_25C (bound)
-     - -0.092 ns
-     - 306 of 488
-     - 0.503 ns
-     - +2.603 ns
+     - -0.076 ns
+     - 219 of 488
+     - 0.464 ns
+     - +2.394 ns
 
 The typical view is far from the truth at 1.32 V, and it only shows how
 strongly the SRAM input checks follow the view. If the hold time is taken as
 linear in temperature between the two views, -40 C adds 15/80 of the
-difference, which is 0.034 ns at ``banks/g_bank[2]`` A_ADDR[7] and 0.029 ns
-at ``curves/g_table[3]`` A_DIN[1]. This overstates the step, because the
-typical view is also at the lower voltage. Both pins would keep about 0.05 ns
-of slack. This is an estimate, because the kit has no view to measure it. A
-chip that times the block flat, or holds SRAMs of its own, should pair its
-fast corner the same way and keep a margin of that size at SRAM inputs.
+difference. That is 0.034 ns at ``banks/g_bank[3]`` A_ADDR[0] (+0.103 ns with
+the -55 C view), 0.026 ns at ``curves/g_table[2]`` A_DIN[11] (+0.097 ns) and
+0.016 ns at ``banks/g_bank[2]`` A_REN, the worst input (+0.086 ns). This
+overstates the step, because the typical view is also at the lower voltage.
+Each of these pins would keep about 0.07 ns of slack. This is an estimate,
+because the kit has no view to measure it. A chip that times the block flat,
+or holds SRAMs of its own, should pair its fast corner the same way and keep a
+margin of that size at SRAM inputs.
 
 Views
 =====
 
 The views of each stepping have the same names in their own folder. ``make
 views`` writes A0's into ``build/views/a0`` from the final database in
-``build/flow``. ``make a1-views`` will write A1's into ``build/views/a1`` from
+``build/flow``. ``make a1-views`` writes A1's into ``build/views/a1`` from
 the A1 database in ``build/a1/flow``, and ``make spare-map`` writes the spare
 map of each.
 
@@ -593,18 +611,20 @@ corner's libraries loaded, because with several corners loaded the fast view
 takes the slow clock-to-output times. The views are written from the func
 constraints with the port drivers left out, so the chip supplies its own, and
 with the clock source latency at 0. They carry the insertion delay of the
-block's own trees. The d8a0cf4 run wrote its views into ``build/views``,
-before the stepping folders existed and without the shift SDC, and the
-figures in these notes come from those files.
+block's own trees. The clean run of commit 9602349 (runs/10_clean_a0_a1.rst)
+wrote both sets, and the figures in these notes come from those files.
 
-For A1 the plan is the same set of files from the A1 database. The A1 sign-off
-configuration keeps the base layers, placement, clock tree, pins and outline of
-A0 frozen, so the A1 abstract must equal A0's, and we will compare the two LEF
-files before hand-off. ``make check-layers`` compares the two GDS on every
-layer below Metal1, Cont included, and must find them equal. The A1 change
-adds logic only between two registers, and REV is a constant, so the boundary
-arcs of the A1 views are expected to stay close to A0's. Still, each GDS goes
-with the timing views, netlist and parasitics of its own stepping.
+The A1 sign-off configuration holds the base layers, placement, clock tree,
+pins and outline of A0. In that run the A1 sign-off found no change in any of
+them, and the A1 abstract is identical to A0's, byte for byte.
+``make check-layers`` compares the two GDS on every layer below Metal1, Cont
+included. Run on the two GDS of that run, the comparison found the 8 base
+layers identical and changes on Metal1 to Metal5 and Via1 to Via4 only. The A1
+change adds logic only between two registers, and REV is a constant, but the
+router also moved a few nets beside the changed ones. The boundary arcs of the
+A1 views therefore differ from A0's by up to 0.06 ns (ink_data[46] at the slow
+corner). Each GDS goes with the timing views, netlist and parasitics of its
+own stepping.
 
 Spares and metal-only changes
 =============================
@@ -619,31 +639,31 @@ gates are marked dont_touch, so repair leaves them in place and at their size.
 
    * - Type
      - Cells
-     - Groups in the d8a0cf4 run
+     - Groups in A0
      - In the east region
    * - A, flop group
      - sg13g2_sdfrbp_1, sg13g2_mux2_1, sg13g2_or2_1, sg13g2_inv_1,
        sg13g2_tielo, sg13g2_tiehi
-     - 138
-     - 46
+     - 139
+     - 49
    * - B, gate group
      - sg13g2_nand2_1, sg13g2_nor2_1, sg13g2_nor4_1, sg13g2_and2_1,
        sg13g2_a21oi_1, sg13g2_inv_1, sg13g2_tielo
-     - 145
-     - 54
+     - 139
+     - 51
 
-The groups stand on a staggered grid of 87 um along a row and 74 um between
-rows, the two types alternating, and the spare stage adds a group at any
-placed cell or port pin still out of reach. The spare flops are clocked by
+The groups stand on a staggered grid of 93 um along a row and 80 um between
+rows, the two types alternating. The spare stage adds a group at any placed
+cell, port pin or point of the free core still out of reach, which gave 49
+of the 278 groups in A0. The spare flops are clocked by
 pclk from clock-tree leaves and are stitched into the chains (their scan
 enable is scan_en), so a change can use one without touching the clock tree or
 the chains. Its D pin sits on the tie-low and its reset on the tie-high.
 
-The d8a0cf4 run holds 283 groups with 1,843 cells, 3.06% of the final
-standard-cell area. The farthest cell, a port buffer on the east edge, stands
-78.4 um from a group against the specification's 75 um, so that run is not
-signed off. The spare stage now holds port pins to 55 um (commit fcbd609),
-which has not yet been through the back end.
+A0 of the clean run of commit 9602349 (runs/10_clean_a0_a1.rst) holds 278
+groups with 1,807 cells, 3.23% of the final standard-cell area of 742,511 um2.
+The farthest cell stands 68.8 um from a group against the specification's 75
+um, and the project's spare check passed on A0 and A1.
 
 A metal-only change uses the spares as follows.
 
@@ -659,10 +679,10 @@ A metal-only change uses the spares as follows.
 - A constant is changed by moving a load from a tie-low to a tie-high net, or
   back.
 
-The east region holds 54 each of NOR4, NAND2 and AND2 for the A1 zeroing,
-which needs 12, 6 and 12. A1 uses the cells below.
+The east region holds 51 each of NOR4, NAND2 and AND2 for the A1 zeroing,
+which needs 12, 6 and 12. A1 uses the cells below, 31 spare cells in all.
 
-.. list-table:: Spare cells planned for A1
+.. list-table:: Spare cells used by A1, the clean run of commit 9602349 (runs/10_clean_a0_a1.rst)
    :header-rows: 1
    :widths: 20 46 34
 
@@ -676,25 +696,62 @@ which needs 12, 6 and 12. A1 uses the cells below.
      - gate groups in the east region nearest the lane's linear register
    * - zeroing, six lanes
      - 12 NOR4, 6 NAND2, 12 AND2
-     - east region, of 54 each
+     - 15 gate groups of the east region, of 51 each
    * - sticky LIMITED
      - one OR2 of ``limiter/limit_hit`` and the A0 next state, into the D pin
        of ``limiter/limited``
-     - the flop group nearest the flop, which stands at (1,596.48, 910.98) um
+     - flop group ``spare_A_147`` beside the limiter, OR2 at
+       (1,561.4, 846.7) um, just west of the east region
    * - ID.REV = 1
-     - the load of REV bit 0 moves from its tie-low to the tie-high net of
-       the nearest flop group
-     - next to the ``ahb_slave`` read-data gate
+     - the AHB read-data gate of REV bit 0 moves from the bit's tie-low to
+       ``revision/tie_bit[0].tie_high``, the bit's own tie-high
+     - at (1,643.5, 1,126.4) um, no spare cell
 
-The lane gates take only the functional loads of bits 1:0, and the scan
-inputs stay on the register outputs, so the chains shift as in A0. In A0 the
-paths from the linear register to the output buffer had 7.324 ns of setup
-slack at the slow corner (STA of the d8a0cf4 database with the flow's slow
-parasitics), which covers the three levels of spare gates and their wires.
-The final A0 database holds no tie-high of ``rev_tie``. Each tie cell outside
-the spare groups drives a load, and each REV bit comes from a tie-low beside
-the gate that reads it, which is why REV borrows a spare group's tie-high.
-``limiter/limit_hit`` is kept by name in A0 with its driver and no load.
+Each REV bit has a tie-low and a tie-high of its own in the ``revision``
+block, and in A0 only the tie-low has a load, so REV needs no spare cell.
+``limiter/limit_hit`` is kept by name in A0 with its driver and no load. The
+A1 ECO changed 111 nets on 58 cell pins and added, moved or resized no cell.
+The router laid new wiring on 115 nets, 5 of them beside the change, and the
+sign-off of A1 counted 116 nets routed again. Detailed routing and antenna
+checks of the ECO found no violation.
+
+The lane gates were meant to take only the functional loads of bits 1:0 and
+leave the scan inputs on the register outputs. In A1 one scan load moved with
+them. The hold delay cell ``hold8807``, which carries ``linear_ink[20]``
+(lane 2, bit 0) to the scan input of the spare flop ``spare_A_78_sdfrbp_1``,
+now hangs on the gated bit ``a1_lane2_ink0``. Every other scan input stays as
+in A0. The scan flush passed on the A1 netlist, but the shift through this
+point depends on the lane 2 zero test.
+
+.. list-table:: Setup and hold of the changed paths, ECO report of the clean run of commit 9602349 (runs/10_clean_a0_a1.rst), flow extraction
+   :header-rows: 1
+
+   * - Paths
+     - A0 setup, slow
+     - A1 setup, slow
+     - A0 hold, fast
+     - A1 hold, fast
+   * - lane registers to any endpoint, worst of six lanes
+     - 7.088 ns
+     - 4.703 ns
+     - 0.132 ns
+     - 0.143 ns
+   * - into ``limiter/limited``
+     - 7.274 ns
+     - 0.998 ns
+     - 0.210 ns
+     - 0.291 ns
+   * - whole design
+     - -0.003 ns
+     - -0.003 ns
+     - 0.070 ns
+     - 0.070 ns
+
+The worst lane path is the one through ``hold8807`` into
+``spare_A_78_sdfrbp_1``. The three levels of spare gates and their wires cost
+1.3 to 2.4 ns of the lane margin. The LIMITED flop now also takes
+``limiter/limit_hit``, whose logic leaves 0.998 ns of setup slack at the slow
+corner.
 
 The spare map (``spare_map.csv``) lists every spare cell of a stepping's final
 database, one row a cell. A first comment line names the database.
@@ -721,23 +778,33 @@ database, one row a cell. A first comment line names the database.
 
 A gate counts as used once an input leaves the group's tie nets or its output
 drives a net. A flop counts as used once its D pin leaves them, and a tie cell
-once its net has a load outside the group. Run on the d8a0cf4 database, the
-generator listed 283 groups and 1,843 cells, all free. The A1 map should list
-32 cells in use, which are the 30 lane gates, the OR2 and the tie-high of REV
-bit 0.
+once its net has a load outside the group. Run on the two databases of the
+clean run of commit 9602349 (runs/10_clean_a0_a1.rst), the generator listed
+278 groups and 1,807 cells in each. All are free in A0, and 31 are in use in
+A1, which are the 30 lane gates and the OR2.
 
 Open points
 ===========
 
-- A1 has not been built. Its views, spare map, layer comparison and sign-off
-  are planned, and the A1 figures in these notes are the plan.
-- The d8a0cf4 run misses the spare reach by 3.4 um, and its final utilization
-  is 61.2% against 56.94% at placement.
+- Neither stepping is signed off. In the clean run of commit 9602349
+  (runs/10_clean_a0_a1.rst) the sign-off of A0 failed on setup at the slow
+  corner (-0.003 ns, ``banks/read_rotation[2]`` to ``crossbar/slot_data[69]``)
+  and on port skew (0.565 ns against 0.5 ns on ``sort/channel_fraction[1]``),
+  and that of A1 failed on the same two. Every other check of A0 passed, drc,
+  lvs and ir included, except the record, from which cell area and power moved
+  as intended.
+- The sign-off of A1 passed bench, gatesim, equivalence to the resynthesized
+  A1 RTL, rtl, structure, crossings, routing, antenna, ir, drc and lvs. Its
+  frozen check failed because its configuration listed the layers of the
+  change as frozen, and A1 had no record row yet. The frozen check with the
+  corrected layer table (commit a693577) passed 9 of 9 on the same A1
+  database, outside the clean run.
+- In A1 the scan input of ``spare_A_78_sdfrbp_1`` is gated by the lane 2 zero
+  test (section Spares and metal-only changes).
 - Capture mode has no SDC, so scan_en and test_mode are not timed (section
   Scan and test).
 - Hold at the SRAM inputs at -40 C rests on the -55 C SRAM view and on the
   estimate in section SRAM corners.
-- Density was not checked, and the block's TopMetal1 covers 8.6% of its
-  area.
+- Density was not checked, and the block's TopMetal1 covers 8.6% of its area.
 - The views set no pin limits, and their clock tree paths do not follow the
   chip's clock slew (sections Clocks and Port budgets).
