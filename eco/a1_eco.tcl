@@ -117,6 +117,22 @@ puts "free spare gates: [dict map {master insts} $free_gates {llength $insts}]"
 # LANE NETS AND LOADS
 # Bits 1:0 of each lane's linear register reach the output buffer through an AND2 with "bits 9:2 not all zero",
 # built as NOR4 + NOR4 -> NAND2. Scan data pins stay on the register's own net, so the chains shift as in A0.
+# A buffer or hold delay cell whose outputs reach only scan data pins belongs to the chain, so it stays on the
+# register's net too (hold8807 carried linear_ink[20] to a spare flop's scan input in the run of commit 9602349)
+proc scan_only {iterm} {
+    if {[[$iterm getMTerm] getName] eq "SCD"} { return 1 }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} { return 0 }
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} { return 0 }
+    foreach load [[$output getNet] getITerms] {
+        if {$load eq $output} continue
+        if {![scan_only $load]} { return 0 }
+    }
+    return 1
+}
+
 set lanes {}
 for {set lane 0} {$lane < 6} {incr lane} {
     set registers {}
@@ -132,7 +148,7 @@ for {set lane 0} {$lane < 6} {incr lane} {
     foreach bit {0 1} {
         set bit_loads {}
         foreach iterm [[lindex $nets $bit] getITerms] {
-            if {[$iterm getInst] eq [lindex $registers $bit] || [[$iterm getMTerm] getName] eq "SCD"} continue
+            if {[$iterm getInst] eq [lindex $registers $bit] || [scan_only $iterm]} continue
             lappend bit_loads $iterm
         }
         if {[llength $bit_loads] == 0} { error "lane $lane bit $bit has no load besides scan" }
