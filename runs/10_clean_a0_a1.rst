@@ -184,3 +184,34 @@ drives ``scan_out[5]``, and the sign-off counts every register that a port
 reaches. The flow's clock-gate pull-in before global routing now takes the
 scan ports' registers too (commit 5d8d451). That change has not been through
 the back end.
+
+On the third round's database A1 passed 29 checks, frozen among them with
+the corrected table, and failed only port skew (A0's) and the record row it
+did not yet have::
+
+    SIGNOFF FAIL unimak_cse_a1 (not signed off): 29 passed; failed: clocks, record
+
+The own checks passed on both steppings again, and the layer comparison
+found the 8 base layers identical and refused the GDS with one moved cell.
+
+A1 scan connection
+------------------
+
+A comparison of the A0 and A1 netlists after the run found one scan
+connection that the ECO had moved: the hold delay cell ``hold8807``, which
+carries ``linear_ink[20]`` (lane 2, bit 0) to the scan input of
+``spare_A_78_sdfrbp_1``, hung on the lane 2 zero gate's output in A1, so the
+shift through that point depended on lane 2's zero test. The ECO had kept
+every scan data pin on the register's net, but took the delay cell in front
+of one for a functional load. No check caught it: equivalence and the
+gate-level runs compare the functional mode, and the scan flush passed on the
+A1 netlist, which shows that its patterns do not hold lane 2's upper bits at
+0 while that bit shifts. That weakness of the flush stands until it gets
+such a pattern.
+
+The ECO now leaves a buffer or delay cell whose outputs reach only scan data
+pins on the register's net (commit 54b130a). On a copy of the third round's
+A0 database ``hold8807`` stays on ``linear_ink[20]``, the lanes keep 4.83 to
+5.93 ns of setup slack, and equiv, rtl and gatesim passed
+(``signoff run --only equiv,rtl,gatesim``). The whole A1 sign-off has not
+run on that result.
