@@ -721,7 +721,10 @@ them. The hold delay cell ``hold8807``, which carries ``linear_ink[20]``
 (lane 2, bit 0) to the scan input of the spare flop ``spare_A_78_sdfrbp_1``,
 now hangs on the gated bit ``a1_lane2_ink0``. Every other scan input stays as
 in A0. The scan flush passed on the A1 netlist, but the shift through this
-point depends on the lane 2 zero test.
+point depends on the lane 2 zero test. The ECO script now leaves such cells
+on the register's net (commit 54b130a). That result has passed equiv, rtl
+and gatesim on a copy of the database and has not yet been through a whole
+sign-off run.
 
 .. list-table:: Setup and hold of the changed paths, ECO report of the clean run of commit 9602349 (runs/10_clean_a0_a1.rst), flow extraction
    :header-rows: 1

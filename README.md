@@ -49,7 +49,13 @@ scan ports' registers as port registers for its clock-gate pull-in (commit
 5d8d451), which has not yet been through the back end.
 
 The sign-off command's DRC ran without the kit's extra rules and without a
-density check (its own notes).
+density check (its own notes). Known weaknesses of the project's own tests:
+
+- The scan flush passed on the A1 netlist with the moved scan connection
+  above, so its patterns miss a chain that passes through a gate.
+- The A1 bench cannot tell whether set or clear wins when a STATUS clear and
+  a reduced pixel meet in one pclk cycle: a planted clear-wins fault survived
+  it (`tb/plan.rst`, section Stepping A1).
 
 | target | specification | A0 | A1 | run |
 |---|---|---|---|---|
