@@ -55,7 +55,7 @@ density check (its own notes). Known weaknesses of the project's own tests:
   above, so its patterns miss a chain that passes through a gate.
 - The A1 bench cannot tell whether set or clear wins when a STATUS clear and
   a reduced pixel meet in one pclk cycle: a planted clear-wins fault survived
-  it (`tb/plan.rst`, section Stepping A1).
+  it (the A1 plan, section Stepping A1 of `tb/plan.rst` as `eco/a1/tb.patch` changes it).
 
 | target | specification | A0 | A1 | run |
 |---|---|---|---|---|
