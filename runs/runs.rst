@@ -150,3 +150,13 @@ standard-cell area with spares, without macros.
      - 0
      - 742,511
      - 10
+   * - third ECO round on a copy of that build
+     - 22e769e (A1 table a693577)
+     - ECO, GDS, views, A1 ECO, sign-off of both
+     - +0.148
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 742,589
+     - 10
