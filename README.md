@@ -34,19 +34,20 @@ layers of the change, and on the recorded figures, which moved as intended.
 
 A third scripted ECO round (commit 22e769e), run on a copy of that build with
 A1's frozen table corrected (commit a693577), gave setup +0.148 ns and hold
-+0.045 ns. On that database the command fails A0 only on port skew
-(0.561 ns) and the record, and A1 (29 checks passed, frozen among them) only
-on port skew and on the record row it did not yet have. The figures below
-are that database's where the run column says "third round", else the clean
-run's.
++0.045 ns. `signoff run --record` on that database (figures in
+`runs/signoff.csv`, commit 587146c) passed 28 checks on A0 and 29 on A1,
+frozen among them, and failed only port skew (0.561 ns) on each. The pending
+row turns that check to OPEN (`signoff run --only clocks` on the same
+database). The figures below are that database's where the run column says
+"third round", else the clean run's.
 
 A1 also has a fault that no check caught: its ECO moved the hold delay cell
 that carries `linear_ink[20]` to a spare flop's scan input onto the lane 2
 zero gate, so that shift through that point depends on lane 2's zero test.
-The ECO script now leaves such cells on the register's net (commit 54b130a), which has not been
-through a whole run. The flow now counts the
-scan ports' registers as port registers for its clock-gate pull-in (commit
-5d8d451), which has not yet been through the back end.
+The ECO script now leaves such cells on the register's net (commit 54b130a).
+The flow now counts the scan ports' registers as port registers for its
+clock-gate pull-in, the cause of the port skew miss (commit 5d8d451). Neither
+change has been through a whole run.
 
 The sign-off command's DRC ran without the kit's extra rules and without a
 density check (its own notes). Known weaknesses of the project's own tests:
