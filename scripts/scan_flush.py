@@ -114,11 +114,16 @@ def build_models(netlist_text, work, timeout):
 
 # BENCH
 
+# Half the pattern is even random bits, the other half sparse ones in zeros. A chain that passes through a gate whose
+# other inputs are flops of the chains loses its ones only while those flops hold zeros, which even bits seldom give
+# (a lane gate of the A1 ECO of commit 9602349 sat in a chain and passed the even half).
 def patterns(chains, cycles):
     result = {}
     for chain in chains:
         generator = random.Random(1000 + chain["in"])
-        bits = PREFIX_BITS + "".join(generator.choice("01") for _ in range(cycles - len(PREFIX_BITS)))
+        even = (cycles - len(PREFIX_BITS)) // 2
+        bits = PREFIX_BITS + "".join(generator.choice("01") for _ in range(even))
+        bits += "".join("1" if generator.random() < 1 / 16 else "0" for _ in range(cycles - len(bits)))
         result[chain["in"]] = bits
     return result
 
@@ -195,7 +200,7 @@ def simulate(netlist, top, chains_path, work, timeout):
         raise CheckError(f"{len(chains)} chains defined for {ports['scan_out'][1]} scan_out bits")
 
     models = build_models(text, work, timeout)
-    cycles = max(c["length"] for c in chains) + MARGIN_CYCLES
+    cycles = 2 * max(c["length"] for c in chains) + MARGIN_CYCLES
     stimulus = patterns(chains, cycles)
     bench = os.path.join(work, "scan_flush_tb.sv")
     write_bench(bench, top, ports, chains, cycles, stimulus)
