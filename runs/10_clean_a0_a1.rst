@@ -205,9 +205,15 @@ shift through that point depended on lane 2's zero test. The ECO had kept
 every scan data pin on the register's net, but took the delay cell in front
 of one for a functional load. No check caught it: equivalence and the
 gate-level runs compare the functional mode, and the scan flush passed on the
-A1 netlist, which shows that its patterns do not hold lane 2's upper bits at
-0 while that bit shifts. That weakness of the flush stands until it gets
-such a pattern.
+A1 netlist, since its even random patterns seldom hold lane 2's upper bits
+at 0 while that bit shifts. Half of each flush pattern is now sparse ones in
+zeros. Run on the netlists of this record, the flush then fails the A1
+netlist with the moved connection and passes A0 and the fixed A1::
+
+    faulty: chain 2 (pclk) scan_in[2] to scan_out[2]: defined 226 cells, pattern never seen at scan_out
+    faulty: SCAN FLUSH FAIL: 1 of 17 chains miss their definition
+    fixed: SCAN FLUSH PASS: 17 chains, 3736 cells, longest 226, each flushed in exactly its defined length
+    a0: SCAN FLUSH PASS: 17 chains, 3736 cells, longest 226, each flushed in exactly its defined length
 
 The ECO now leaves a buffer or delay cell whose outputs reach only scan data
 pins on the register's net (commit 54b130a). On a copy of the third round's

@@ -53,7 +53,10 @@ The sign-off command's DRC ran without the kit's extra rules and without a
 density check (its own notes). Known weaknesses of the project's own tests:
 
 - The scan flush passed on the A1 netlist with the moved scan connection
-  above, so its patterns miss a chain that passes through a gate.
+  above, because its patterns were even random bits. Half of each pattern is
+  now sparse ones in zeros, and the flush then fails that netlist (chain 2)
+  while it passes A0 and the fixed A1 (commit c1b1026, run on the
+  9602349 netlists).
 - The A1 bench cannot tell whether set or clear wins when a STATUS clear and
   a reduced pixel meet in one pclk cycle: a planted clear-wins fault survived
   it (the A1 plan, section Stepping A1 of `tb/plan.rst` as `eco/a1/tb.patch` changes it).
