@@ -561,8 +561,9 @@ through four steps.
    as a one-cycle cfg_req. When cfg_done arrives, it writes the response
    payload (read data and error flag) and raises ack_level at the same edge.
 #. Answer. When ack_sync is high while req_level is high, the hclk half hands
-   the response to ``ahb_slave``, which ends the transfer, and lowers
-   req_level at the same edge.
+   the response to ``ahb_slave`` and lowers req_level at the same edge.
+   ``ahb_slave`` registers the response at that edge, so hreadyout is high
+   in the next hclk cycle.
 #. Return. ack_level falls once req_sync is low and no service is in
    progress. The next launch waits until ack_sync is low again.
 

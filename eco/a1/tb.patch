@@ -39,7 +39,7 @@ diff -ruN a/tb/plan.rst b/tb/plan.rst
     * - ``+test=nodes``
       - Every row of the node write table: a low word refused while pixels
         are held and then another node's high word, a high word alone, a
-@@ -123,11 +130,18 @@
+@@ -123,11 +130,21 @@
         and the case is streamed at the end.
       - Specification section Resets, interface section Minimum length
     * - ``+test=status``
@@ -56,14 +56,17 @@ diff -ruN a/tb/plan.rst b/tb/plan.rst
 +       read that follows the clear returns 0. Reduced pixels held before
 +       the limiter set nothing until they leave it. LIMIT writes with the
 +       pipeline empty and ENABLE set with no pixel set nothing. The clear is
-+       swept against the last of a run of reduced pixels. presetn alone,
-+       with STATUS read and written while it is low, both resets together
-+       and presetn with reduced pixels flowing each leave LIMITED at 0.
-+     - Interface section STATUS, specification section Steppings A0 and A1
++       swept against the last of a run of reduced pixels, and a pixel that
++       leaves the limiter at the clearing edge keeps LIMITED set. presetn
++       alone, with STATUS read and written while it is low, both resets
++       together and presetn with reduced pixels flowing each leave LIMITED
++       at 0.
++     - Interface section STATUS, specification sections Configuration path
++       and Steppings A0 and A1
     * - ``+test=testmode``
       - test_mode = 1 and scan_en = 0, so the reset synchronizers are
         bypassed. Both resets, then 28 curve entries, 12 nodes, two inks'
-@@ -147,14 +161,30 @@
+@@ -147,14 +164,49 @@
  Stepping A1
  -----------
  
@@ -92,16 +95,35 @@ diff -ruN a/tb/plan.rst b/tb/plan.rst
 -- A LIMIT write with the pipeline empty, which makes E greater than 0 for the
 -  stale sum register, sets nothing, because limit_hit needs a valid pixel in
 -  a cycle when its stage advances.
-+  LIMITED set, because set wins over clear. The ports do not show the
-+  clearing edge, so the run sweeps the last reduced pixel of a run over
-+  every pclk edge from the clear's address phase to its answer, with the
-+  clear launched at the same phase of both clocks in every trial. One trial
-+  therefore puts the pixel at the clearing edge. The run checks that
-+  LIMITED reads 0 when the pixel left the limiter before the address phase,
-+  1 when it left after the answer, and that it never falls back to 0 as the
-+  pixel moves later. It prints the first kept offset. A design in which the
-+  clear won would move that offset by one pclk cycle, which these bounds do
-+  not catch.
++  LIMITED set, because set wins over clear. The run sweeps the last reduced
++  pixel of a run over every pclk edge from the clear's address phase to its
++  answer, with the clear launched at the same phase of both clocks in every
++  trial, so one trial puts the pixel at the clearing edge. LIMITED must read
++  1 exactly in the trials whose pixel left the limiter at or after that edge.
++  A design in which the clear wins fails at the trial on the edge itself.
++
++The ports do not show the clearing edge, so the bench derives it from the
++clear's answer as the specification describes the path:
++
++- LIMITED clears at the pclk edge where ack_level rises.
++- ack_level crosses into a two-flop synchronizer in hclk. The crossing has no
++  delay in simulation, so the first stage takes it at the next hclk edge and
++  ack_sync is high one edge later.
++- At the following hclk edge the bridge hands the response to
++  ``ahb_slave``, which registers it, so hreadyout is high in the next cycle
++  and the data phase ends at the edge after that.
++
++The clearing edge is therefore the last pclk edge before the end of the data
++phase less 3 hclk periods (30 ns), and it lies less than one hclk period
++before that point. This window is longer than a pclk period, so it holds
++exactly one pclk edge only at some phases of the two clocks. The run uses a
++phase at which it holds one, fails if it holds two, and prints the clearing
++edge's offset from the address phase.
++
++The specification gives the crossing only a maximum delay of 8.0 ns, and
++over 0 to 8.0 ns the answer would fix the clearing edge only to two or three
++pclk edges. The derivation therefore holds for RTL and for netlists simulated
++without delays, which is how the bench runs.
 diff -ruN a/tb/unimak_cse_tb.sv b/tb/unimak_cse_tb.sv
 --- a/tb/unimak_cse_tb.sv
 +++ b/tb/unimak_cse_tb.sv
@@ -364,7 +386,7 @@ diff -ruN a/tb/unimak_cse_tb.sv b/tb/unimak_cse_tb.sv
      foreach (grid_node[g]) node_pair(grid_node[g], node_table[grid_node[g]]);
      for (int n = 0; n < 6 * KNOTS; n++) begin
        if (knot_table[n] != identity_knot(n % KNOTS)) write_ok(knot_address(n / KNOTS, n % KNOTS), 32'(knot_table[n]));
-@@ -1574,6 +1542,340 @@
+@@ -1574,6 +1542,351 @@
      stream(300, 600);
    endtask
  
@@ -487,11 +509,13 @@ diff -ruN a/tb/unimak_cse_tb.sv b/tb/unimak_cse_tb.sv
 +    int stale_limits [4] = '{0, 6137, 1, 0};
 +    logic [31:0] value;
 +    int polls;
-+    bit kept [SWEEP_TRIALS];
-+    realtime hit_time [SWEEP_TRIALS];
-+    realtime clear_address [SWEEP_TRIALS];
-+    realtime clear_response [SWEEP_TRIALS];
-+    int first_kept;
++    realtime aligned_edge;
++    realtime clear_address;
++    realtime clear_response;
++    realtime synchronizer_edge;
++    int clearing_edge;     // pclk edges after the aligned edge
++    int hit_edge;
++    int met_trial;
 +
 +    // Reset values and REV
 +    read_expect(ADDRESS_STATUS, 32'h1);
@@ -611,25 +635,26 @@ diff -ruN a/tb/unimak_cse_tb.sv b/tb/unimak_cse_tb.sv
 +    // A clear meeting a set. Each trial launches the clear at the same phase of
 +    // both clocks, and its last reduced pixel leaves the limiter one pclk cycle
 +    // later than in the trial before. The trials span the clear from its address
-+    // phase to its answer, so in one of them the clear reaches pclk at the edge
-+    // of a reduced pixel. LIMITED reads 0 after the trials before that edge and
-+    // 1 from it on.
++    // phase to its answer, so in one of them the pixel leaves at the clearing
++    // edge, and LIMITED must read 1 from that trial on.
 +    status_limit_write(STATUS_LIMIT);
 +    write_ok(ADDRESS_CTRL, 32'h1);
 +    gap_percent = 0;
 +    ready_percent = 100;
++    met_trial = -1;
 +    for (int trial = 0; trial < SWEEP_TRIALS; trial++) begin
 +      status_pixels(0, HOT_RUN, OVER_NODE, FULL_NODE);
 +      status_pixels(HOT_RUN, 24, ZERO_NODE, AT_LIMIT_NODE);
 +      write_ok(ADDRESS_STATUS, 32'h2);
 +      read_expect(ADDRESS_STATUS, 32'h1);
 +      do @(posedge pclk); while ($rtoi($realtime / period_ns) % 100 != 0);
++      aligned_edge = $realtime;
 +      fork
 +        begin
 +          pclk_cycles(CLEAR_DELAY);
 +          write_ok(ADDRESS_STATUS, 32'h2);
-+          clear_address[trial] = bus.address_time;
-+          clear_response[trial] = bus.response_time;
++          clear_address = bus.address_time;
++          clear_response = bus.response_time;
 +        end
 +        begin
 +          pclk_cycles(trial);
@@ -639,22 +664,30 @@ diff -ruN a/tb/unimak_cse_tb.sv b/tb/unimak_cse_tb.sv
 +      hclk_cycles(4);
 +      read_value(ADDRESS_STATUS, value);
 +      if (value[31:2] != 30'h0 || value[0] != 1'b1) fail($sformatf("STATUS 0x%08h after sweep trial %0d", value, trial));
-+      kept[trial] = value[1];
-+      hit_time[trial] = accept_time[HOT_RUN - 1] + LIMITER_EDGE * period_ns;
-+      if (hit_time[trial] < clear_address[trial] && kept[trial])
-+        fail($sformatf("sweep trial %0d: LIMITED set by a pixel reduced before the clear's address phase", trial));
-+      if (hit_time[trial] > clear_response[trial] && !kept[trial])
-+        fail($sformatf("sweep trial %0d: a pixel reduced after the clear's answer was lost", trial));
-+      if (trial > 0 && kept[trial - 1] && !kept[trial])
-+        fail($sformatf("sweep trial %0d: LIMITED lost although an earlier trial kept it", trial));
++
++      // LIMITED clears at the pclk edge where ack_level rises. The crossing has
++      // no delay in simulation, so the first synchronizer stage takes it at the
++      // next hclk edge, 3 hclk periods before the data phase ends.
++      synchronizer_edge = clear_response - 3.0 * HCLK_PERIOD;
++      clearing_edge = $rtoi($floor((synchronizer_edge - aligned_edge) / period_ns));
++      if (aligned_edge + (clearing_edge - 1) * period_ns > synchronizer_edge - HCLK_PERIOD)
++        fail($sformatf("sweep trial %0d: two pclk edges fit the clear's answer, so the sweep phase cannot fix its clearing edge", trial));
++
++      hit_edge = $rtoi($floor((accept_time[HOT_RUN - 1] - aligned_edge) / period_ns + 0.5)) + LIMITER_EDGE;
++      if (hit_edge == clearing_edge) met_trial = trial;
++      if (hit_edge == clearing_edge && !value[1])
++        fail($sformatf("sweep trial %0d: LIMITED cleared although a pixel was reduced at the clearing edge (%0.2f ns), so the clear won over the set",
++                       trial, aligned_edge + clearing_edge * period_ns));
++      if (hit_edge < clearing_edge && value[1])
++        fail($sformatf("sweep trial %0d: LIMITED set by a pixel reduced %0d pclk cycles before the clearing edge", trial, clearing_edge - hit_edge));
++      if (hit_edge > clearing_edge && !value[1])
++        fail($sformatf("sweep trial %0d: a pixel reduced %0d pclk cycles after the clearing edge was lost", trial, hit_edge - clearing_edge));
 +    end
-+    first_kept = -1;
-+    foreach (kept[trial]) if (kept[trial] && first_kept < 0) first_kept = trial;
-+    if (hit_time[0] > clear_address[0] || hit_time[SWEEP_TRIALS - 1] < clear_response[SWEEP_TRIALS - 1])
-+      fail("the sweep does not span the clear from its address phase to its answer");
-+    else if (first_kept > 0)
-+      $display("clear against a reduced pixel: kept from a pixel %0.1f ns after the clear's address phase, answer at %0.1f ns",
-+               hit_time[first_kept] - clear_address[first_kept], clear_response[first_kept] - clear_address[first_kept]);
++    if (met_trial < 0)
++      fail("no sweep trial reduced a pixel at the clearing edge");
++    else
++      $display("clear against a reduced pixel: clearing edge %0.2f ns after the clear's address phase, answer at %0.2f ns, met in trial %0d",
++               aligned_edge + clearing_edge * period_ns - clear_address, clear_response - clear_address, met_trial);
 +
 +    // hresetn kept LIMITED above. presetn clears it, and meanwhile STATUS reads
 +    // are served and STATUS writes refused.

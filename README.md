@@ -57,9 +57,13 @@ density check (its own notes). Known weaknesses of the project's own tests:
   now sparse ones in zeros, and the flush then fails that netlist (chain 2)
   while it passes A0 and the fixed A1 (commit c1b1026, run on the
   9602349 netlists).
-- The A1 bench cannot tell whether set or clear wins when a STATUS clear and
-  a reduced pixel meet in one pclk cycle: a planted clear-wins fault survived
-  it (the A1 plan, section Stepping A1 of `tb/plan.rst` as `eco/a1/tb.patch` changes it).
+- The A1 bench derives the pclk edge at which a STATUS clear takes effect
+  from the clear's answer, assuming a crossing without delay as in every
+  simulation the project runs. It fails a planted clear-wins LIMITED flop
+  (sweep trial 8) and passes the A1 RTL (`make
+  a1-bench`). A simulation with more than about 3 ns of delay on the
+  acknowledge crossing would move the answer by one hclk edge and fail the
+  bench on a correct design.
 
 | target | specification | A0 | A1 | run |
 |---|---|---|---|---|
