@@ -160,3 +160,23 @@ standard-cell area with spares, without macros.
      - 0
      - 742,589
      - 10
+   * - clean run, port registers, third ECO round, fixed A1 ECO
+     - 8e0fa24
+     - routed, GDS, views, A1 ECO, sign-off of both
+     - +0.151
+     - 0
+     - +0.0027
+     - 0
+     - 0
+     - 742,287
+     - 11
+   * - release run, pending list removed, A1 bench
+     - 0272dbb
+     - routed, GDS, views, A1 ECO, sign-off and release of both
+     - +0.151
+     - 0
+     - +0.0027
+     - 0
+     - 0
+     - 742,287
+     - 11
