@@ -13,14 +13,18 @@ place, and each GDS goes with the timing views of its own stepping. What is
 seen at the ports and registers is given in *Unimak-CSE interface*, and the
 design in *Unimak-CSE specification*.
 
-Measured figures come from the clean run of commit 9602349
-(runs/10_clean_a0_a1.rst). That run built A0 from synthesis to GDS, then A1 as
-a metal-only change of A0's final database, wrote the views of both and ran
-the sign-off command on each. The figures are taken from the two final
-databases, from the views written from them and from the sign-off reports, and
-they are A0's unless A1 is named. Neither stepping is signed off. Both miss
-setup at the slow corner by 3 ps and the port skew limit of 0.5 ns (0.565 ns
-on ``sort/channel_fraction[1]``), as listed under Open points.
+Measured figures come from the release run of commit 0272dbb
+(runs/11_release.rst). That run built A0 from synthesis to GDS, then A1 as a
+metal-only change of A0's final database, wrote the views of both and ran the
+sign-off command on each. The figures are taken from the two final databases,
+from the views written from them and from the sign-off reports, and they are
+A0's unless A1 is named. In this run A0 meets setup at the slow corner with
++0.151 ns and hold at the fast corner with +0.0027 ns, port skew is 0.499 ns
+against the limit of 0.5 ns, and A1 gives the same figures within 0.001 ns.
+
+Both steppings are signed off: the sign-off command gave SIGNOFF PASS on
+each, also with its release bars, and this is release 1.0. What remains open
+is listed under Open points.
 
 Outline and pins
 ================
@@ -31,7 +35,7 @@ and north edges, and the south edge has none. Each edge holds its pins in
 order at a fixed pitch, each bus from bit 0 upwards, running south to north on
 the west and east edges and west to east on the north edge.
 
-.. list-table:: Signal pins, abstract of the clean run of commit 9602349 (runs/10_clean_a0_a1.rst)
+.. list-table:: Signal pins, abstract of the release run of commit 0272dbb (runs/11_release.rst)
    :header-rows: 1
    :widths: 9 45 7 9 9 21
 
@@ -82,7 +86,7 @@ Power
 The supply pins of the block are its vertical TopMetal1 straps, each pin the
 full length of its strap.
 
-.. list-table:: Supply pins, abstract of the clean run of commit 9602349 (runs/10_clean_a0_a1.rst)
+.. list-table:: Supply pins, abstract of the release run of commit 0272dbb (runs/11_release.rst)
    :header-rows: 1
 
    * - Net
@@ -105,15 +109,16 @@ full length of its strap.
      - 2.2 um
      - 50.4 um
      - x = 18.58 um
-     - y = 7.34 to 1,308.10 um
+     - y = 7.34 to 1,308.10 um, and 6.93 to 1,308.51 um on the 10 straps
+       from x = 1,631.38 um eastwards
 
 A VSS strap and the VDD strap east of it are 22.0 um apart, so the two nets
 alternate every 25.2 um. Inside, the straps reach the Metal1 rails, and over
 each SRAM horizontal Metal5 straps cross the macro's vertical Metal4 supply
 stripes and connect up to TopMetal1. The SRAM array supply (VDDARRAY!) joins
 VDD inside the block. The block draws nothing on TopMetal2 or TopVia2. The A0
-and A1 GDS of the clean run of commit 9602349 (runs/10_clean_a0_a1.rst) hold
-no shape on either layer (KLayout, layers 134 and 133), and the project's
+and A1 GDS of the release run of commit 0272dbb (runs/11_release.rst) hold no
+shape on either layer (KLayout, layers 134 and 133), and the project's
 TopMetal2 check passed on both.
 
 The chip joins the block from its own TopMetal2 grid. We expect TopMetal2
@@ -141,7 +146,7 @@ pins within the rest of the chip's budget. The sign-off analysis holds every
 TopMetal1 pin at the supply along its whole length. The drop along a pin
 between the chip's TopVia2 rows is therefore part of the chip's share.
 
-.. list-table:: Static IR drop at the typical corner, sign-off of the clean run of commit 9602349 (runs/10_clean_a0_a1.rst), 10.19 mW workload
+.. list-table:: Static IR drop at the typical corner, sign-off of the release run of commit 0272dbb (runs/11_release.rst), 10.19 mW workload
    :header-rows: 1
 
    * - Rail
@@ -150,18 +155,18 @@ between the chip's TopVia2 rows is therefore part of the chip's share.
      - Worst place
    * - VDD
      - 3% (36 mV)
-     - 0.053% (0.636 mV)
-     - a pclk delay buffer at (1,161.6, 766.9) um
+     - 0.057% (0.682 mV)
+     - a pclk delay buffer (``delaybuf_42_pclk``), pin at (1,156.3, 767.8) um
    * - VSS
      - 3% (36 mV)
-     - 0.038% (0.453 mV)
-     - a pclk delay buffer at (769.4, 612.7) um
+     - 0.033% (0.391 mV)
+     - the same buffer, pin at (1,156.3, 770.8) um
 
 The sign-off of A1 gave the same drops at the same cells.
 
-TopMetal1 covers 8.6% of the block's area in the A0 and A1 GDS of the clean
-run of commit 9602349 (runs/10_clean_a0_a1.rst) (KLayout), the block carries
-no TopMetal1 fill, and the abstract blocks TopMetal1 for the chip. The global
+TopMetal1 covers 8.6% of the block's area in the A0 and A1 GDS of the release
+run of commit 0272dbb (runs/11_release.rst) (KLayout), the block carries no
+TopMetal1 fill, and the abstract blocks TopMetal1 for the chip. The global
 TopMetal1 density of at least 25% (TM1.c, section 5.22) must therefore be
 reached over the chip with the block at 8.6%. The sign-off DRC of that run did
 not check density.
@@ -193,7 +198,7 @@ other. Neither is divided or generated inside the block. Every crossing
 between them lies inside the block and is bounded there by a set_max_delay of
 8.0 ns.
 
-.. list-table:: Clock insertion delay inside the block (ns), the clean run of commit 9602349 (runs/10_clean_a0_a1.rst)
+.. list-table:: Clock insertion delay inside the block (ns), the release run of commit 0272dbb (runs/11_release.rst)
    :header-rows: 1
 
    * - Corner
@@ -202,19 +207,19 @@ between them lies inside the block and is bounded there by a set_max_delay of
      - pclk, mean arrival
      - hclk, mean arrival
    * - slow, 1.08 V, 125 C
-     - 1.110 to 2.962
+     - 1.108 to 2.974
      - 0.422 to 0.433
-     - 2.549
-     - 0.522
+     - 2.579
+     - 0.523
    * - typical, 1.20 V, 25 C
-     - 0.704 to 1.832
-     - 0.265 to 0.275
-     - 1.580
-     - 0.322
+     - 0.703 to 1.851
+     - 0.265 to 0.276
+     - 1.607
+     - 0.323
    * - fast, 1.32 V, -40 C
-     - 0.485 to 1.224
-     - 0.178 to 0.187
-     - 1.039
+     - 0.486 to 1.232
+     - 0.178 to 0.188
+     - 1.060
      - 0.211
 
 The model figures are the rising-edge min_clock_tree_path and
@@ -226,21 +231,21 @@ driver at the clock pins and without derate, and their clock tree paths are
 scalars, so they do not follow the slew that the chip delivers. The mean
 arrival is the sign-off command's average over the registers, with an
 sg13g2_buf_4 at the pin, 5% OCV and the command's own extraction. In STA on
-A0's final database of that run with the flow's slow parasitics, a buf_4 at the clock pins
-alone added 0.19 ns to the mean pclk arrival and 0.10 ns to the mean hclk
-arrival.
+A0's final database of that run with the flow's slow parasitics, a buf_4 at
+the clock pins alone added 0.19 ns to the mean pclk arrival and 0.10 ns to the
+mean hclk arrival.
 
 The port budgets below count from the mean arrival, so the chip should balance
 its tree to it. A chip register that talks to the block should be clocked at
 the same time as the block's registers, which is the mean arrival after the
 edge at the block's clock pin. At the slow corner the registers on port
-paths lie within 0.006 ns of the mean for hclk and within 0.565 ns for pclk,
-against the sign-off limit of 0.5 ns. The pclk figure misses the limit at
-``sort/channel_fraction[1]`` (3.114 ns against the mean of 2.549 ns), and 2
-of the 153 pclk port registers are over it. The port slacks below are timed
-with these arrivals. We recommend a strong clock buffer close to each
-clock pin, because a slow edge at the pin adds delay that the views do not
-show.
+paths lie within 0.005 ns of the mean for hclk and within 0.499 ns for pclk,
+against the sign-off limit of 0.5 ns. The pclk figure is set by
+``output_stage/pipe_idle`` (3.078 ns against the mean of 2.579 ns) and meets
+the limit by 1 ps, and none of the 153 pclk port registers is over it. The
+port slacks below are timed with these arrivals. We recommend a strong clock
+buffer close to each clock pin, because a slow edge at the pin adds delay that
+the views do not show.
 
 Port budgets
 ============
@@ -328,7 +333,7 @@ the die in one cycle to the hold copy at the west edge and to the SRAM read
 enables, so the chip must keep within its 3.9 ns. The other ports have time
 to spare inside.
 
-.. list-table:: Port paths with the least slack, A0 sign-off of the clean run of commit 9602349 (runs/10_clean_a0_a1.rst), func
+.. list-table:: Port paths with the least slack, A0 sign-off of the release run of commit 0272dbb (runs/11_release.rst), func
    :header-rows: 1
 
    * - Check
@@ -337,36 +342,46 @@ to spare inside.
      - Path
    * - input setup
      - slow
-     - 0.812 ns
+     - 0.822 ns
      - ink_ready to ``banks/g_bank[2].ren``
    * - output setup
      - slow
-     - 2.047 ns
+     - 2.095 ns
      - ``banks/g_bank[2].captured[23]`` to scan_out[0]
    * - input hold
      - fast
-     - 0.043 ns
+     - 0.0027 ns
      - scan_in[4] to the scan input of ``crossbar/slot_data[56]``
    * - output hold
      - fast
-     - 0.177 ns
-     - ``output_stage/ink_data[27]`` to ink_data[27]
+     - 0.176 ns
+     - ``ahb/hrdata[3]`` to hrdata[3]
 
 The sign-off of A1 found the same paths within 0.001 ns.
 
+The input hold path on scan_in[4] has the least hold slack of the block in
+both modes. Its input delay counts from the clock at the budget's reference
+register (1.008 ns at the fast corner with the early derate), and the data
+reaches the scan input of ``crossbar/slot_data[56]`` through two buffers in
+0.21 ns. The capturing flop is clocked late, at 1.268 ns, because it sits
+behind the crossbar's slot clock gate, and the last leaf buffer of that tree,
+at the end of a long wire, adds 0.26 ns. The 0.05 ns hold uncertainty and a
+library hold time of -0.103 ns leave 2.7 ps. The chip meets this path as long
+as scan_in[4] keeps the budget's minimum delay of 0 after the mean arrival.
+
 The boundary arcs of the views are referenced to the clock pin and include the
-insertion delay. At the fast corner the input hold arcs reach 0.81 ns after
-the pclk pin (scan_in), which lies under the 1.04 ns mean arrival, so a chip
-that balances to the mean arrival meets them with no delay outside. A chip
-that balances to the pin instead sees up to 0.81 ns of hold to fix on those
-inputs.
+insertion delay. At the fast corner the input hold arcs reach 0.87 ns after
+the pclk pin (scan_in[4]), which lies under the 1.06 ns mean arrival, so a
+chip that balances to the mean arrival meets them with no delay outside. A
+chip that balances to the pin instead sees up to 0.87 ns of hold to fix on
+those inputs.
 
 The views carry no max_capacitance or max_transition on the block's pins, so
 the chip's timer will not flag an overload. The chip should keep to the
 conditions of the sign-off, which are a driver of at least sg13g2_buf_4
 strength near each input pin and about 20 fF on each output. Input pin
-capacitance in the slow view is at most 0.101 pF (scan_in), and pix_valid and
-pclk are close to 0.09 pF.
+capacitance in the slow view is at most 0.101 pF (scan_in[1]), and pclk has
+0.094 pF.
 
 The hand-off SDCs are the block's own constraints. They take the clock
 reference of the budgets from the sign-off command's procedures
@@ -401,7 +416,7 @@ Resets, derives the length.
 
 Inside the block both pins are bounded by a set_max_delay of 8.0 ns with hold
 left out, and the views give them setup arcs and no hold arcs. The A0 sign-off
-of the clean run of commit 9602349 (runs/10_clean_a0_a1.rst) gave 1.349 ns of
+of the release run of commit 0272dbb (runs/11_release.rst) gave 1.311 ns of
 recovery slack at the slow corner, from presetn to the first stage of its
 synchronizer. The chip can time the reset pins against those arcs or treat
 them as asynchronous.
@@ -420,7 +435,7 @@ domain, so there are no lockup latches, and no chain ends on the first stage
 of a synchronizer. The SRAMs are not on the chains, and their BIST pins are
 tied off inside the block.
 
-.. list-table:: Chains, scan report and flush check of the clean run of commit 9602349 (runs/10_clean_a0_a1.rst)
+.. list-table:: Chains, scan report and flush check of the release run of commit 0272dbb (runs/11_release.rst)
    :header-rows: 1
 
    * - Chains
@@ -438,8 +453,9 @@ tied off inside the block.
 
 The chains hold 3,736 flops, 139 of them spare flops. The longest chain has
 226 flops against the specification's 250. The project's scan flush
-simulation shifted every chain through its defined length on the A0 and the
-A1 netlist of that run.
+simulation, in which half of each pattern is sparse ones in zeros, shifted
+every chain through its defined length on the A0 and the A1 netlist of that
+run.
 
 .. list-table:: Test modes
    :header-rows: 1
@@ -468,9 +484,10 @@ A1 netlist of that run.
 While scan_en is high the clock gates pass the clock and the SRAMs see their
 memory enable low. The shift constraints (``unimak_cse_shift.sdc``) set both
 clocks to 40 ns, hold test_mode, scan_en, presetn and hresetn at 1 by case
-analysis and give every port 10 ns outside. In the A0 sign-off of the clean
-run of commit 9602349 (runs/10_clean_a0_a1.rst) shift had 6.358 ns of setup
-slack at the slow corner and 0.043 ns of hold slack at the fast corner.
+analysis and give every port 10 ns outside. In the A0 sign-off of the release
+run of commit 0272dbb (runs/11_release.rst) shift had 6.378 ns of setup slack
+at the slow corner and 0.0027 ns of hold slack at the fast corner, on the same
+scan_in[4] path as in func (section Port budgets).
 
 Capture has no constraints of its own. Both mode SDCs hold scan_en and
 test_mode constant, so the paths from scan_en to the flops, the clock gates
@@ -508,8 +525,8 @@ fast_1p32V_m40C for the cells and fast_1p32V_m55C for the SRAMs, and
 ``flow/views.tcl`` writes the fast view with that pair. The limits file names
 no corner of its own, so the sign-off runs the kit's three default corners
 (slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C). At fast_1p32V_m40C it read
-the SRAMs' fast_1p32V_m55C Liberty, as its timing script in the clean run of
-commit 9602349 (runs/10_clean_a0_a1.rst) shows.
+the SRAMs' fast_1p32V_m55C Liberty, as its timing script in the release run of
+commit 0272dbb (runs/11_release.rst) shows.
 
 At the top the pairing changes nothing that the chip times. No port path of
 either mode passes through an SRAM. The only port that reaches SRAM pins is
@@ -521,10 +538,10 @@ Inside the block the colder view gives the SRAMs slightly shorter
 clock-to-output and hold times than they have at -40 C. Paths out of the SRAMs
 have a lot of hold slack, and the fast setup slack is large, so only hold at
 the SRAM inputs depends on the pairing. We timed A0's final database of the
-clean run of commit 9602349 (runs/10_clean_a0_a1.rst) at the fast corner
-(func, flow's fast parasitics) once with each SRAM view.
+release run of commit 0272dbb (runs/11_release.rst) at the fast corner (func,
+flow's fast parasitics) once with each SRAM view.
 
-.. list-table:: Fast-corner hold at the SRAMs, STA of A0's final database of the clean run of commit 9602349 (runs/10_clean_a0_a1.rst)
+.. list-table:: Fast-corner hold at the SRAMs, STA of A0's final database of the release run of commit 0272dbb (runs/11_release.rst)
    :header-rows: 1
 
    * - SRAM view
@@ -533,27 +550,28 @@ clean run of commit 9602349 (runs/10_clean_a0_a1.rst) at the fast corner
      - Library hold time at banks/g_bank[3] A_ADDR[0]
      - Worst hold from SRAM outputs
    * - fast_1p32V_m55C (as signed off)
-     - +0.086 ns
+     - +0.085 ns
      - 0 of 488
-     - 0.284 ns
-     - +1.326 ns
+     - 0.307 ns
+     - +1.479 ns
    * - typ_1p20V_25C (bound)
-     - -0.076 ns
-     - 219 of 488
-     - 0.464 ns
-     - +2.394 ns
+     - -0.098 ns
+     - 162 of 488
+     - 0.490 ns
+     - +2.546 ns
 
 The typical view is far from the truth at 1.32 V, and it only shows how
 strongly the SRAM input checks follow the view. If the hold time is taken as
 linear in temperature between the two views, -40 C adds 15/80 of the
-difference. That is 0.034 ns at ``banks/g_bank[3]`` A_ADDR[0] (+0.103 ns with
-the -55 C view), 0.026 ns at ``curves/g_table[2]`` A_DIN[11] (+0.097 ns) and
-0.016 ns at ``banks/g_bank[2]`` A_REN, the worst input (+0.086 ns). This
+difference. That is 0.034 ns at ``curves/g_table[3]`` A_ADDR[7], the worst
+input (+0.085 ns with the -55 C view), 0.034 ns at ``banks/g_bank[3]``
+A_ADDR[0] (+0.324 ns), 0.026 ns at ``curves/g_table[2]`` A_DIN[11]
+(+0.092 ns) and 0.016 ns at ``banks/g_bank[2]`` A_REN (+0.112 ns). This
 overstates the step, because the typical view is also at the lower voltage.
-Each of these pins would keep about 0.07 ns of slack. This is an estimate,
-because the kit has no view to measure it. A chip that times the block flat,
-or holds SRAMs of its own, should pair its fast corner the same way and keep a
-margin of that size at SRAM inputs.
+The worst input would keep about 0.05 ns of slack and the others at least
+0.065 ns. This is an estimate, because the kit has no view to measure it. A
+chip that times the block flat, or holds SRAMs of its own, should pair its
+fast corner the same way and keep a margin of that size at SRAM inputs.
 
 Views
 =====
@@ -611,7 +629,7 @@ corner's libraries loaded, because with several corners loaded the fast view
 takes the slow clock-to-output times. The views are written from the func
 constraints with the port drivers left out, so the chip supplies its own, and
 with the clock source latency at 0. They carry the insertion delay of the
-block's own trees. The clean run of commit 9602349 (runs/10_clean_a0_a1.rst)
+block's own trees. The release run of commit 0272dbb (runs/11_release.rst)
 wrote both sets, and the figures in these notes come from those files.
 
 The A1 sign-off configuration holds the base layers, placement, clock tree,
@@ -622,7 +640,7 @@ included. Run on the two GDS of that run, the comparison found the 8 base
 layers identical and changes on Metal1 to Metal5 and Via1 to Via4 only. The A1
 change adds logic only between two registers, and REV is a constant, but the
 router also moved a few nets beside the changed ones. The boundary arcs of the
-A1 views therefore differ from A0's by up to 0.06 ns (ink_data[46] at the slow
+A1 views therefore differ from A0's by up to 0.06 ns (ink_data[37] at the slow
 corner). Each GDS goes with the timing views, netlist and parasitics of its
 own stepping.
 
@@ -660,10 +678,10 @@ pclk from clock-tree leaves and are stitched into the chains (their scan
 enable is scan_en), so a change can use one without touching the clock tree or
 the chains. Its D pin sits on the tie-low and its reset on the tie-high.
 
-A0 of the clean run of commit 9602349 (runs/10_clean_a0_a1.rst) holds 278
-groups with 1,807 cells, 3.23% of the final standard-cell area of 742,511 um2.
-The farthest cell stands 68.8 um from a group against the specification's 75
-um, and the project's spare check passed on A0 and A1.
+A0 of the release run of commit 0272dbb (runs/11_release.rst) holds 278 groups
+with 1,807 cells, 3.23% of the final standard-cell area of 742,287 um2. The
+farthest cell stands 70.3 um from a group against the specification's 75 um,
+and the project's spare check passed on A0 and A1.
 
 A metal-only change uses the spares as follows.
 
@@ -682,7 +700,7 @@ A metal-only change uses the spares as follows.
 The east region holds 51 each of NOR4, NAND2 and AND2 for the A1 zeroing,
 which needs 12, 6 and 12. A1 uses the cells below, 31 spare cells in all.
 
-.. list-table:: Spare cells used by A1, the clean run of commit 9602349 (runs/10_clean_a0_a1.rst)
+.. list-table:: Spare cells used by A1, the release run of commit 0272dbb (runs/11_release.rst)
    :header-rows: 1
    :widths: 20 46 34
 
@@ -710,23 +728,22 @@ which needs 12, 6 and 12. A1 uses the cells below, 31 spare cells in all.
 Each REV bit has a tie-low and a tie-high of its own in the ``revision``
 block, and in A0 only the tie-low has a load, so REV needs no spare cell.
 ``limiter/limit_hit`` is kept by name in A0 with its driver and no load. The
-A1 ECO changed 111 nets on 58 cell pins and added, moved or resized no cell.
-The router laid new wiring on 115 nets, 5 of them beside the change, and the
-sign-off of A1 counted 116 nets routed again. Detailed routing and antenna
+A1 ECO changed 111 nets on 57 cells and added, moved or resized no cell. The
+router laid new wiring on 119 nets, 9 of them beside the change, and the
+sign-off of A1 counted 120 nets routed again. Detailed routing and antenna
 checks of the ECO found no violation.
 
-The lane gates were meant to take only the functional loads of bits 1:0 and
-leave the scan inputs on the register outputs. In A1 one scan load moved with
-them. The hold delay cell ``hold8807``, which carries ``linear_ink[20]``
-(lane 2, bit 0) to the scan input of the spare flop ``spare_A_78_sdfrbp_1``,
-now hangs on the gated bit ``a1_lane2_ink0``. Every other scan input stays as
-in A0. The scan flush passed on the A1 netlist, but the shift through this
-point depends on the lane 2 zero test. The ECO script now leaves such cells
-on the register's net (commit 54b130a). That result has passed equiv, rtl
-and gatesim on a copy of the database and has not yet been through a whole
-sign-off run.
+The lane gates take only the functional loads of bits 1:0, and the scan
+inputs stay on the register outputs. A buffer or hold delay cell whose
+outputs reach only scan data pins is left on the register's net, so it does
+not move onto a lane gate. In the A1 netlist of the release run the hold delay
+cell ``hold8807`` is driven by ``linearize/linear_ink[20]`` (lane 2, bit 0) as
+in A0, and it drives only the scan input of the spare flop
+``spare_A_78_sdfrbp_1``. The gated bits (``a1_lane2_ink0`` and the others)
+load only the output buffer, and every scan data and scan enable pin of A1 is
+on the same net as in A0.
 
-.. list-table:: Setup and hold of the changed paths, ECO report of the clean run of commit 9602349 (runs/10_clean_a0_a1.rst), flow extraction
+.. list-table:: Setup and hold of the changed paths, ECO report of the release run of commit 0272dbb (runs/11_release.rst), flow extraction
    :header-rows: 1
 
    * - Paths
@@ -735,26 +752,27 @@ sign-off run.
      - A0 hold, fast
      - A1 hold, fast
    * - lane registers to any endpoint, worst of six lanes
-     - 7.088 ns
-     - 4.703 ns
-     - 0.132 ns
-     - 0.143 ns
+     - 7.096 ns
+     - 4.888 ns
+     - 0.130 ns
+     - 0.144 ns
    * - into ``limiter/limited``
-     - 7.274 ns
-     - 0.998 ns
-     - 0.210 ns
-     - 0.291 ns
+     - 7.324 ns
+     - 1.146 ns
+     - 0.211 ns
+     - 0.310 ns
    * - whole design
-     - -0.003 ns
-     - -0.003 ns
-     - 0.070 ns
-     - 0.070 ns
+     - 0.151 ns
+     - 0.151 ns
+     - 0.080 ns
+     - 0.080 ns
 
-The worst lane path is the one through ``hold8807`` into
-``spare_A_78_sdfrbp_1``. The three levels of spare gates and their wires cost
-1.3 to 2.4 ns of the lane margin. The LIMITED flop now also takes
-``limiter/limit_hit``, whose logic leaves 0.998 ns of setup slack at the slow
-corner.
+The worst lane path runs from ``linearize/linear_ink[27]`` through the lane 2
+gates (``spare_B_95_nor4_1``, ``spare_B_79_nand2_1`` and
+``spare_B_77_and2_1``) into ``output_stage/ink_data[21]``. The three levels
+of spare gates and their wires cost 1.3 to 2.4 ns of the lane margin. The
+LIMITED flop now also takes ``limiter/limit_hit``, whose logic leaves
+1.146 ns of setup slack at the slow corner.
 
 The spare map (``spare_map.csv``) lists every spare cell of a stepping's final
 database, one row a cell. A first comment line names the database.
@@ -782,28 +800,21 @@ database, one row a cell. A first comment line names the database.
 A gate counts as used once an input leaves the group's tie nets or its output
 drives a net. A flop counts as used once its D pin leaves them, and a tie cell
 once its net has a load outside the group. Run on the two databases of the
-clean run of commit 9602349 (runs/10_clean_a0_a1.rst), the generator listed
+release run of commit 0272dbb (runs/11_release.rst), the generator listed
 278 groups and 1,807 cells in each. All are free in A0, and 31 are in use in
 A1, which are the 30 lane gates and the OR2.
 
 Open points
 ===========
 
-- Neither stepping is signed off. In the clean run of commit 9602349
-  (runs/10_clean_a0_a1.rst) the sign-off of A0 failed on setup at the slow
-  corner (-0.003 ns, ``banks/read_rotation[2]`` to ``crossbar/slot_data[69]``)
-  and on port skew (0.565 ns against 0.5 ns on ``sort/channel_fraction[1]``),
-  and that of A1 failed on the same two. Every other check of A0 passed, drc,
-  lvs and ir included, except the record, from which cell area and power moved
-  as intended.
-- The sign-off of A1 passed bench, gatesim, equivalence to the resynthesized
-  A1 RTL, rtl, structure, crossings, routing, antenna, ir, drc and lvs. Its
-  frozen check failed because its configuration listed the layers of the
-  change as frozen, and A1 had no record row yet. The frozen check with the
-  corrected layer table (commit a693577) passed 9 of 9 on the same A1
-  database, outside the clean run.
-- In A1 the scan input of ``spare_A_78_sdfrbp_1`` is gated by the lane 2 zero
-  test (section Spares and metal-only changes).
+Nothing here stands against a limit of the specification.
+
+- In the release run of commit 0272dbb (runs/11_release.rst) setup has
+  +0.151 ns at the slow corner (``crossbar/slot_fraction[27]`` to
+  ``g_lane[3].lane/product[3][16]``). Hold and port skew pass with almost
+  nothing to spare, +0.0027 ns on scan_in[4] at the fast corner (section Port
+  budgets) and 0.499 ns against 0.5 ns on ``output_stage/pipe_idle`` (section
+  Clocks). The sign-off of A1 gave the same figures within 0.001 ns.
 - Capture mode has no SDC, so scan_en and test_mode are not timed (section
   Scan and test).
 - Hold at the SRAM inputs at -40 C rests on the -55 C SRAM view and on the
