@@ -10,53 +10,48 @@ metal-only respin (stepping A1).
 
 ![routed layout](runs/route_final.png)
 
-The picture is the final routed A0 database of the run of record 10
-(`runs/10_clean_a0_a1.rst`): banks 0 and 1 at the north, 2 and 3 at the
+The picture is the final routed A0 database of the release run, record 11
+(`runs/11_release.rst`): banks 0 and 1 at the north, 2 and 3 at the
 south, bank 4 in the band with the ink lanes above and below it, the curve
 tables at the west end and the output side and AHB port in the east region.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not declared. One
-target stays open on both steppings, port skew, which is listed in
-`signoff/pending` with its figure and cause.
+Release 1.0 is commit 0272dbb. Both steppings are signed off: `make signoff`
+in a fresh clone of that commit, with an empty build folder and pinned thread
+counts, built A0 from synthesis to GDS and views, cut A1 as a metal-only
+change of A0's final database, and gave `SIGNOFF PASS` on both
+(`runs/11_release.rst`). `signoff run --release` then passed on both
+configurations in the same clone (`SIGNOFF PASS unimak_cse: 30 passed` and
+`SIGNOFF PASS unimak_cse_a1: 31 passed`, each with release true in its
+report). Every own check passed on both steppings, and the layer comparison
+found the 8 base layers of the two GDS identical and refused a GDS with one
+moved cell. Nothing is pending: `signoff/pending` was removed in 0272dbb.
 
-`make signoff` from a fresh clone of commit 9602349 built A0 from synthesis
-to GDS and views, cut A1 as a metal-only change of A0's final database, and
-ran the sign-off command and the project's own checks on both steppings
-(`runs/10_clean_a0_a1.rst`). Every own check passed on both, the layer
-comparison and its refusal of a GDS with one moved cell included. The
-command passed 27 checks on each stepping, DRC, LVS, IR drop, equivalence
-and gate-level simulation among them, and failed on setup (-0.003 ns on one
-endpoint), on port skew (0.565 ns against 0.5 ns on the scan chain end
-`sort/channel_fraction[1]`), on A1's frozen table, which froze the very
-layers of the change, and on the recorded figures, which moved as intended.
+A first clean run of commit 8e0fa24 gave the same databases and failed only
+because its pending row for port skew no longer covered a failure. The
+release run differs from it by that row and by the A1 bench, which now tells
+a set that wins over a clear from one that loses.
 
-A third scripted ECO round (commit 22e769e), run on a copy of that build with
-A1's frozen table corrected (commit a693577), gave setup +0.148 ns and hold
-+0.045 ns. `signoff run --record` on that database (figures in
-`runs/signoff.csv`, commit 587146c) passed 28 checks on A0 and 29 on A1,
-frozen among them, and failed only port skew (0.561 ns) on each. The pending
-row turns that check to OPEN (`signoff run --only clocks` on the same
-database). The figures below are that database's where the run column says
-"third round", else the clean run's.
+Still open, without a sign-off target behind it:
 
-A1 also has a fault that no check caught: its ECO moved the hold delay cell
-that carries `linear_ink[20]` to a spare flop's scan input onto the lane 2
-zero gate, so that shift through that point depends on lane 2's zero test.
-The ECO script now leaves such cells on the register's net (commit 54b130a).
-The flow now counts the scan ports' registers as port registers for its
-clock-gate pull-in, the cause of the port skew miss (commit 5d8d451). Neither
-change has been through a whole run.
+- The routed database misses setup before the ECO (-0.316 ns, TNS
+  -6.55 ns), and three scripted ECO rounds bring it to +0.151 ns. The goal
+  of an ECO that mends only tens of picoseconds is not met.
+- Hold at the fast corner passes by 2.7 ps on `scan_in[4]` to
+  `crossbar/slot_data[56]`, and port skew by 1.2 ps on
+  `output_stage/pipe_idle` (0.499 ns against 0.5 ns). Any later change of
+  the back end can tip either.
 
-The sign-off command's DRC ran without the kit's extra rules and without a
-density check (its own notes). Known weaknesses of the project's own tests:
+The sign-off command's DRC ran without the kit's extra rules, which it leaves
+out of a release of over 10,000 cells, and without a density check (its own
+notes). Known weaknesses of the project's own tests:
 
-- The scan flush passed on the A1 netlist with the moved scan connection
-  above, because its patterns were even random bits. Half of each pattern is
-  now sparse ones in zeros, and the flush then fails that netlist (chain 2)
-  while it passes A0 and the fixed A1 (commit c1b1026, run on the
-  9602349 netlists).
+- The scan flush compares patterns, so it proves no chain. With even random
+  bits it passed an A1 netlist whose ECO had moved a scan connection onto the
+  lane 2 zero gate (record 10). Half of each pattern is now sparse ones in
+  zeros, and the flush fails that netlist (chain 2) while it passes A0 and
+  the fixed A1 (commit c1b1026).
 - The A1 bench derives the pclk edge at which a STATUS clear takes effect
   from the clear's answer, assuming a crossing without delay as in every
   simulation the project runs. It fails a planted clear-wins LIMITED flop
@@ -67,26 +62,26 @@ density check (its own notes). Known weaknesses of the project's own tests:
 
 | target | specification | A0 | A1 | run |
 |---|---|---|---|---|
-| throughput | at least 108 Mpixel/s | 114.94 Mpixel/s | 114.94 Mpixel/s | bench `test=workload`, record 10 |
-| line rate | at least 45,000 lines/s | 47,890 lines/s | 47,890 lines/s | bench `test=workload`, record 10 |
-| latency | at most 16 pclk cycles | 14 cycles | 14 cycles | bench `test=workload`, record 10 |
-| bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 11 runs, 99.2% and 99.2%, 30 of 30 and 20 of 20 | 11 runs, 99.2% and 99.2%, 30 of 30 and 20 of 20 | sign-off, record 10 |
-| pclk setup, slow corner | 8.70 ns with 0.26 ns uncertainty and 5% OCV | -0.003 ns; +0.148 ns | -0.003 ns | sign-off, record 10; third round |
-| hold, every corner | 50 ps uncertainty | +0.043 ns; +0.045 ns | +0.043 ns | sign-off, record 10; third round |
-| port skew | 0.5 ns at port registers | 0.565 ns; 0.561 ns (pending) | 0.565 ns (pending) | sign-off, record 10; third round |
-| slew, capacitance, fanout, port buffers | the Liberty limits, a buffer at every port | met | met | sign-off, record 10 |
+| throughput | at least 108 Mpixel/s | 114.94 Mpixel/s | 114.94 Mpixel/s | bench `test=workload`, record 11 |
+| line rate | at least 45,000 lines/s | 47,890 lines/s | 47,890 lines/s | bench `test=workload`, record 11 |
+| latency | at most 16 pclk cycles | 14 cycles | 14 cycles | bench `test=workload`, record 11 |
+| bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 11 runs, 99.23% and 99.21%, 30 of 30 and 20 of 20 | 11 runs, 99.23% and 99.22%, 30 of 30 and 20 of 20 | sign-off, record 11 |
+| pclk setup, slow corner | 8.70 ns with 0.26 ns uncertainty and 5% OCV | +0.151 ns | +0.151 ns | sign-off, record 11 |
+| hold, every corner | 50 ps uncertainty | +0.0027 ns | +0.0026 ns | sign-off, record 11 |
+| port skew | 0.5 ns at port registers | 0.499 ns | 0.499 ns | sign-off, record 11 |
+| slew, capacitance, fanout, port buffers | the Liberty limits, a buffer at every port | met | met | sign-off, record 11 |
 | utilization | 56% with spares, judged at placement | 56.93% placed, 59.4% final | same cells | `make check-utilization`; final from the sign-off |
-| die area | at most 2,760,000 um2 | 2,754,216 um2 | same | sign-off goal, record 10 |
-| spares | 3.0 to 3.5% of cell area, every cell within 75 um | 3.23%, 68.8 um | 3.23%, 68.8 um | `make check-spares`, record 10 |
-| A1 change | spares only, base layers untouched | | 31 spares, 0 cells added or moved, 116 nets routed again, base layers equal | ECO report, sign-off frozen, `make check-layers-a0-a1`, record 10 |
-| A1 reserve | 2.5 ns slack, linear register to output buffer | 7.09 to 7.29 ns | 4.70 to 5.93 ns | ECO report `a1_eco.rpt`, record 10 |
-| static IR drop | under 3% per rail | 0.053% | 0.053% | sign-off, record 10 |
+| die area | at most 2,760,000 um2 | 2,754,216 um2 | same | sign-off goal, record 11 |
+| spares | 3.0 to 3.5% of cell area, every cell within 75 um | 3.23%, 70.3 um | 3.23%, 70.3 um | `make check-spares`, record 11 |
+| A1 change | spares only, base layers untouched | | 31 spares, 0 cells added, removed, moved or resized, 119 nets routed again, base layers equal | ECO report, sign-off frozen and goals, `make check-layers-a0-a1`, record 11 |
+| A1 reserve | 2.5 ns slack, linear register to output buffer | 7.10 ns (worst lane) | 4.89 to 5.87 ns | ECO report `a1_eco.rpt`, record 11 |
+| static IR drop | under 3% per rail | 0.057% | 0.057% | sign-off, record 11 |
 | routing layers | signals Metal1 to Metal5, nothing on TopMetal2 | met | met | sign-off routing; `make check-tm2` |
-| scan | full scan, chains of at most 250 flops | 17 chains, 3,736 cells, longest 226, all flushed | same | `scripts/scan_flush.py`, record 10 |
-| four-state reset | no control output unknown after reset | 0 unknown of 396 samples | 0 unknown of 396 samples | `scripts/fourstate_reset.py`, record 10 |
-| DRC, LVS | no marker, every pin matched | both pass | both pass | sign-off, record 10 |
-| standard-cell area | none set | 742,511 um2 (+9.9% over placement) | same | `make area-growth`, record 10 |
-| power | none set | 10.19 mW on the workload at typical | 10.19 mW | sign-off, record 10 |
+| scan | full scan, chains of at most 250 flops | 17 chains, 3,736 cells, longest 226, all flushed | same | `scripts/scan_flush.py`, record 11 |
+| four-state reset | no control output unknown after reset | 0 unknown of 396 samples | 0 unknown of 396 samples | `scripts/fourstate_reset.py`, record 11 |
+| DRC, LVS | no marker, every pin matched | both pass | both pass | sign-off, record 11 |
+| standard-cell area | none set | 742,287 um2 (+9.9% over placement) | same | `make area-growth`, record 11 |
+| power | none set | 10.19 mW on the workload at typical | 10.20 mW | sign-off, record 11 |
 
 Run records and the run table are in `runs/`.
 
