@@ -139,4 +139,4 @@ counts as signed off.
 | `make area-growth` | standard-cell area from placement to the final database, by the step that added each cell |
 | `make signoff` | every stage of A0 and A1 from a clean checkout, the sign-off command on both and the project's own checks on both |
 
-`.ci/run` installs what is missing and calls `make ci`. From a fresh clone of commit 62e2403 with an empty home folder it passed in 3 min 52 s.
+`.ci/run` installs what is missing and calls `make ci`. From a fresh clone of commit 773eece with an empty home folder it passed in 4 min 1 s.
