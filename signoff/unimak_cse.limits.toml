@@ -94,3 +94,10 @@ max = 16
 [[goal]]
 figure = "die_area_um2"
 max = 2760000
+
+# POWER
+# Power and IR drop are judged while pixels stream at one per cycle, from the workload's first accepted pixel to its
+# last ink, because the table load ahead of them fills most of the run
+[power]
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"

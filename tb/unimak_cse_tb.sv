@@ -295,6 +295,8 @@ module unimak_cse_tb;
   longint  expected_cycle [$];
   int      checked = 0;
   int      accepted = 0;
+  realtime first_accept_ns = 0.0;  // simulation time of the first accepted pixel
+  realtime last_ink_ns = 0.0;      // simulation time of the last ink taken
   int      latency_max = 0;
   longint  first_accept = 0;
   longint  last_accept = 0;
@@ -325,6 +327,7 @@ module unimak_cse_tb;
       pixel_taken = 1'b1;
       taken_since_reset = 1'b1;
     end
+    if (first_accept == pclk_cycle) first_accept_ns = $realtime;
 
     if (checks_on && presetn && ink_valid) begin
       if (expected_index.size() == 0) begin
@@ -354,6 +357,7 @@ module unimak_cse_tb;
     if ({ink_eop, ink_eol, ink_data} !== expected)
       fail($sformatf("%s pixel %0d: ink {eop,eol,data} = %0d %0d 0x%015h, expected %0d %0d 0x%015h",
                      case_name, index, ink_eop, ink_eol, ink_data, expected[61], expected[60], expected[59:0]));
+    last_ink_ns = $realtime;
   endtask
 
   always @(negedge pclk) begin
@@ -490,6 +494,9 @@ module unimak_cse_tb;
     $display("FIGURE mpixels_per_s %0.2f", mpixels);
     $display("FIGURE klines_per_s %0.2f", mpixels * 1000.0 / real'(LINE_PIXELS));
     $display("FIGURE latency_cycles %0d", latency_max);
+    // The power window: from the first accepted pixel to the last ink taken, after the table load
+    $display("FIGURE stream_start_ns %0.3f", first_accept_ns);
+    $display("FIGURE stream_end_ns %0.3f", last_ink_ns);
     if (latency_max > 16) fail($sformatf("latency %0d cycles over the specification's 16", latency_max));
   endtask
 
