@@ -383,10 +383,23 @@ strength near each input pin and about 20 fF on each output. Input pin
 capacitance in the slow view is at most 0.101 pF (scan_in[1]), and pclk has
 0.094 pF.
 
-The hand-off SDCs are the block's own constraints. They take the clock
-reference of the budgets from the sign-off command's procedures
-(``at_mean_arrival``), so a flat timing run elsewhere must supply those
-procedures or replace the budgets by fixed delays.
+The hand-off SDCs hold the block's own constraints, one file for each mode
+and corner. The sign-off constraints take the clock reference of the port
+budgets from a procedure of the sign-off command, which a chip timing run
+does not have. In the hand-off files each budget is instead a plain delay
+against its clock, with the stepping's mean clock arrival at that corner as
+a number (``pclk_arrival`` and ``hclk_arrival``). A -max delay takes the
+arrival with the late derate of 1.05 and a -min delay with the early derate
+of 0.95, which is how the sign-off timing applies its reference register.
+The exceptions stay as they are, each with its reason. ``make views`` and
+``make a1-views`` read every file in a plain OpenSTA session with only the
+views and the kit (read_liberty, read_verilog, link_design, read_sdc and
+check_setup), and fail on any warning, missing object or unconstrained
+endpoint. The same step times every port path of the views' netlist and
+parasitics under both sets of constraints, and fails if a slack differs by
+more than the sign-off reference register's distance from the mean plus
+2 ps. It also refuses a file that names a missing port, one that leaves the
+ink outputs without a delay, and one whose pclk arrival is 0.2 ns late.
 
 Resets
 ======
@@ -615,11 +628,15 @@ map of each.
        files differ from the typical one only in the header's capacitance
        unit (1.12 PF and 0.88 PF), so the reader must honour it.
    * - constraints, func
-     - ``unimak_cse.sdc``
-     - copy of ``constraints/unimak_cse.sdc``
+     - ``unimak_cse_func_slow.sdc``, ``unimak_cse_func_typ.sdc``,
+       ``unimak_cse_func_fast.sdc``
+     - ``constraints/unimak_cse.sdc`` with the port budgets as plain delays
+       against the stepping's mean clock arrival at that corner, written by
+       ``flow/handoff_sdc.py``
    * - constraints, shift
-     - ``unimak_cse_shift.sdc``
-     - copy of ``constraints/unimak_cse_shift.sdc``
+     - ``unimak_cse_shift_slow.sdc``, ``unimak_cse_shift_typ.sdc``,
+       ``unimak_cse_shift_fast.sdc``
+     - the same from ``constraints/unimak_cse_shift.sdc``
    * - spare map
      - ``spare_map.csv``
      - written by ``eco/spare_map.tcl`` from the stepping's final database

@@ -1039,6 +1039,26 @@ Static IR drop must stay under 3% per rail, VDD and VSS each, from the
 TopMetal1 pins to every cell and SRAM supply pin. The chip's own drop down to
 those pins adds to ours and is part of the chip's budget.
 
+Operating power
+---------------
+
+The block's power figure is its streaming power, and the static IR drop is
+judged at that power. It is measured on the final netlist with extracted
+parasitics in func mode at the typical corner (1.20 V, 25 C), with the
+activity of the bench's workload run (``+test=workload``) at the pclk period
+of 8.70 ns and the hclk period of 10.0 ns. The figure is the average over a
+window from the first accepted pixel (``FIGURE stream_start_ns``) to the last
+ink taken (``FIGURE stream_end_ns``). In that window ENABLE is set,
+pix_valid and ink_ready stay high, and one pixel enters and one ink leaves in
+every pclk cycle, so every node bank and every curve table is read in every
+cycle.
+
+Before the window the run loads its tables over AHB, about 5,900 writes
+through the bridge with pixels stopped and pclk running. The average over the
+whole run is therefore mostly table-load power. It stays an upper bound on the
+block's power while tables load with pclk running, and it is not the
+operating power.
+
 Spares
 ------
 

@@ -13,7 +13,6 @@ A1_VIEWS_DIR ?= build/views/a1
 A1_DESIGN := unimak_cse
 A1_CORNERS := slow typ fast
 A1_SDC := constraints/unimak_cse.sdc
-A1_SHIFT_SDC := constraints/unimak_cse_shift.sdc
 LAYERS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 A1_ENV = $(BACKEND_ENV) \
@@ -42,7 +41,7 @@ $(A1_FINAL) &: $(addprefix $(A0_FINAL_DIR)/6_final,.odb _slow.spef _fast.spef) e
 # HAND-OFF VIEWS
 # The same set as A0's, with the timing models written one corner a session
 A1_VIEWS := $(foreach corner,$(A1_CORNERS),$(addprefix $(A1_VIEWS_DIR)/$(A1_DESIGN)_$(corner),.lib .spef)) \
-	$(addprefix $(A1_VIEWS_DIR)/$(A1_DESIGN),.lef .gds .v .sdc _shift.sdc)
+	$(addprefix $(A1_VIEWS_DIR)/$(A1_DESIGN),.lef .gds .v)
 
 a1-views: $(A1_VIEWS)
 
@@ -55,12 +54,6 @@ $(A1_VIEWS_DIR)/$(A1_DESIGN)_%.spef: $(A1_FLOW_DIR)/6_final_%.spef | $(A1_VIEWS_
 	cp $< $@
 
 $(A1_VIEWS_DIR)/$(A1_DESIGN).%: $(A1_FLOW_DIR)/6_final.% | $(A1_VIEWS_DIR)
-	cp $< $@
-
-$(A1_VIEWS_DIR)/$(A1_DESIGN).sdc: $(A1_SDC) | $(A1_VIEWS_DIR)
-	cp $< $@
-
-$(A1_VIEWS_DIR)/$(A1_DESIGN)_shift.sdc: $(A1_SHIFT_SDC) | $(A1_VIEWS_DIR)
 	cp $< $@
 
 # SPARE MAP

@@ -148,7 +148,7 @@ BACKEND_CORNERS := slow typ fast
 BACKEND_VIEWS := $(foreach corner,$(BACKEND_CORNERS),$(BACKEND_VIEWS_DIR)/$(BACKEND_DESIGN)_$(corner).lib)
 
 views: $(BACKEND_VIEWS) $(BACKEND_VIEWS_DIR)/$(BACKEND_DESIGN).lef \
-	$(addprefix $(BACKEND_VIEWS_DIR)/$(BACKEND_DESIGN),.gds .v .sdc _shift.sdc) \
+	$(addprefix $(BACKEND_VIEWS_DIR)/$(BACKEND_DESIGN),.gds .v) \
 	$(foreach corner,$(BACKEND_CORNERS),$(BACKEND_VIEWS_DIR)/$(BACKEND_DESIGN)_$(corner).spef)
 
 $(BACKEND_VIEWS_DIR)/$(BACKEND_DESIGN)_%.lib: $(BACKEND_FINAL) flow/views.tcl | $(BACKEND_VIEWS_DIR)
@@ -160,12 +160,6 @@ $(BACKEND_VIEWS_DIR)/$(BACKEND_DESIGN)_%.spef: $(BACKEND_FLOW_DIR)/6_final_%.spe
 	cp $< $@
 
 $(BACKEND_VIEWS_DIR)/$(BACKEND_DESIGN).%: $(BACKEND_FLOW_DIR)/6_final.% | $(BACKEND_VIEWS_DIR)
-	cp $< $@
-
-$(BACKEND_VIEWS_DIR)/$(BACKEND_DESIGN).sdc: $(BACKEND_SDC) | $(BACKEND_VIEWS_DIR)
-	cp $< $@
-
-$(BACKEND_VIEWS_DIR)/$(BACKEND_DESIGN)_shift.sdc: constraints/unimak_cse_shift.sdc | $(BACKEND_VIEWS_DIR)
 	cp $< $@
 
 # AREA GROWTH
