@@ -34,6 +34,7 @@ include flow/flow.mk
 include flow/backend.mk
 include scripts/checks.mk
 include flow/handoff.mk
+include scripts/power.mk
 
 # FLOW CHECKS AT GLOBAL PLACEMENT
 FLOW_CHECK = cd build/flow && FLOW_BUILD=$(CURDIR)/build/flow PLATFORM_DIR=$(PLATFORM_DIR) openroad -threads 4 -no_init -exit
