@@ -223,3 +223,63 @@ for the planned cell count (superseded by finding iii),
 the bank and curve read budgets, the pin counts per edge, the 8.0 ns crossing
 bound and the clock names, modes, uncertainties and port budgets of the
 limits.
+
+Power review after release 1.0
+-------------------------------
+
+The power plan was reviewed after release 1.0 in the same way, with cases
+worked against the kit's Liberty. Three faults were shown.
+
+.. list-table:: Power review
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run that covers it
+   * - 15
+     - The release 1.0 figure of 10.19 mW is the average over the whole
+       workload run, which spends 91% of its 923 us loading tables over AHB
+       before its 9,600 pixels stream in 84 us. While pixels stream, five
+       512x64 reads at 68.9 pJ and four 256x16 reads at 14.2 pJ per pixel
+       give about 46 mW at 115 MHz by the kit's typical Liberty, and about
+       2,800 running scan flops at 0.0255 pJ per edge add some 8 mW. The IR
+       drop was judged at about a fifth of the streaming current.
+     - high
+     - Power and IR drop are judged in a window from the workload's first
+       accepted pixel to its last ink (``FIGURE stream_start_ns`` and
+       ``FIGURE stream_end_ns``, the power window of the limits). The
+       whole-run figure is kept as the average over table load and stream.
+     - Sign-off power and IR drop of release 1.0.1 with the window, and the
+       breakdown by class of ``make power-breakdown`` in
+       ``runs/12_streaming_power.rst``
+   * - 16
+     - sg13g2_slgcp_1 gives 0.70 ns of slew on 110 fF (16 sinks with their
+       wire) at the slow corner, so a clock gate cannot drive a leaf cluster
+       of 16 to 24 registers at a 0.30 ns sink slew. Driving 24 registers
+       with four gate clones costs 3.4 times the energy of one sg13g2_buf_4
+       leaf, because a clone's clock pin spends 0.015 pJ per cycle even
+       while closed.
+     - medium
+     - None in release 1.0.1, which keeps the 1.0 tree. The power recovery
+       work must build a leaf as a gate followed by one sg13g2_buf_4 for 16
+       to 24 sinks, and clone a gate only where its registers span more than
+       one cluster, each clone justified by the energy it removes.
+     - Waits for the power recovery work (leaf slew at the slow corner from
+       the tree stage, and clock power by class before and after).
+       ``runs/12_streaming_power.rst`` gives the clock power by class
+       before.
+   * - 17
+     - An enable that only saves power, tied high, restores the 1.0 logic,
+       so its mutant changes no output and survives every bench run that
+       passed 1.0. The bench's files are locked, so they cannot gain a test
+       for it.
+     - medium
+     - None in release 1.0.1, which changes no RTL. The power recovery work
+       must put the checks that kill such mutants in a new bench file bound
+       to the design (for example an assertion that MEN stays low in a cycle
+       with no pixel to read), and leave the locked files as they are.
+     - Waits for the power recovery work (a mutant run with the new file,
+       and any survivor listed with its reason).

@@ -146,7 +146,7 @@ pins within the rest of the chip's budget. The sign-off analysis holds every
 TopMetal1 pin at the supply along its whole length. The drop along a pin
 between the chip's TopVia2 rows is therefore part of the chip's share.
 
-.. list-table:: Static IR drop at the typical corner, sign-off of the release run of commit 0272dbb (runs/11_release.rst), 10.19 mW workload
+.. list-table:: Static IR drop at the typical corner while pixels stream, sign-off of the release run of commit 6eaff9e (runs/12_streaming_power.rst), 83.29 mW
    :header-rows: 1
 
    * - Rail
@@ -155,14 +155,72 @@ between the chip's TopVia2 rows is therefore part of the chip's share.
      - Worst place
    * - VDD
      - 3% (36 mV)
-     - 0.057% (0.682 mV)
+     - 0.102% (1.229 mV)
      - a pclk delay buffer (``delaybuf_42_pclk``), pin at (1,156.3, 767.8) um
    * - VSS
      - 3% (36 mV)
-     - 0.033% (0.391 mV)
-     - the same buffer, pin at (1,156.3, 770.8) um
+     - 0.067% (0.799 mV)
+     - a repair buffer (``fanout6045``), pin at (727.9, 581.8) um
 
-The sign-off of A1 gave the same drops at the same cells.
+The sign-off of A1 gave the same drops at the same cells. Release 1.0 judged
+the drop at its whole-run average of 10.19 mW and gave 0.057% on VDD and
+0.033% on VSS.
+
+Operating power
+===============
+
+The block draws 83.3 mW while pixels stream at one per pclk cycle, at the
+typical corner (1.20 V, 25 C) in func mode. This is the sign-off's figure
+over the window from the workload's first accepted pixel to its last ink,
+on the final netlist with extracted parasitics (release run of commit
+6eaff9e, runs/12_streaming_power.rst). A1 draws 83.34 mW. The chip should
+budget each engine at this figure. The release 1.0 figure of 10.19 mW is the
+average over the whole workload run, which loads its tables for 91% of its
+length. It is an upper bound on the power while tables load with pclk
+running, and it is not the operating power.
+
+.. list-table:: A0 power by class while pixels stream, typical corner (``make power-breakdown`` on the release run of commit 6eaff9e)
+   :header-rows: 1
+
+   * - Class
+     - Power
+     - Share
+   * - node bank reads, five 512x64 SRAMs (estimate)
+     - 39.50 mW
+     - 47.4%
+   * - curve table reads, four 256x16 SRAMs (estimate)
+     - 6.52 mW
+     - 7.8%
+   * - clock tree above the clock gates
+     - 4.40 mW
+     - 5.3%
+   * - clock tree below the clock gates
+     - 8.75 mW
+     - 10.5%
+   * - clock gates and dummy loads
+     - 0.62 mW
+     - 0.7%
+   * - registers, internal power with the clock pin
+     - 13.25 mW
+     - 15.9%
+   * - registers, output switching
+     - 0.77 mW
+     - 0.9%
+   * - combinational logic and hold cells
+     - 8.77 mW
+     - 10.5%
+   * - spare cells
+     - 0.71 mW
+     - 0.9%
+   * - leakage
+     - 0.012 mW
+     - 0.0%
+
+The SRAM rows rest on the kit's typical SRAM Liberty only and are estimates.
+Each matches the Liberty's read energy (68.9 pJ for a 512x64 read, 14.2 pJ
+for a 256x16 read) times one read per pixel to within 0.1%. Glitch power is
+not counted, because the activity comes from a simulation without cell
+delays.
 
 TopMetal1 covers 8.6% of the block's area in the A0 and A1 GDS of the release
 run of commit 0272dbb (runs/11_release.rst) (KLayout), the block carries no

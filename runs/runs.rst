@@ -180,3 +180,23 @@ standard-cell area with spares, without macros.
      - 0
      - 742,287
      - 11
+   * - streaming window recorded, build of 5dc9140 (layout inputs of 0272dbb)
+     - 5dc9140
+     - routed, GDS, views, A1 ECO, sign-off of both with --record
+     - +0.151
+     - 0
+     - +0.0027
+     - 0
+     - 0
+     - 742,287
+     - 12
+   * - release run 1.0.1, streaming power, hand-off SDC
+     - 6eaff9e
+     - routed, GDS, views, A1 ECO, sign-off and release of both
+     - +0.151
+     - 0
+     - +0.0027
+     - 0
+     - 0
+     - 742,287
+     - 12

@@ -10,28 +10,35 @@ metal-only respin (stepping A1).
 
 ![routed layout](runs/route_final.png)
 
-The picture is the final routed A0 database of the release run, record 11
-(`runs/11_release.rst`): banks 0 and 1 at the north, 2 and 3 at the
+The picture is the final routed A0 database of the release 1.0 run, record 11
+(`runs/11_release.rst`), whose layout release 1.0.1 keeps: banks 0 and 1 at the north, 2 and 3 at the
 south, bank 4 in the band with the ink lanes above and below it, the curve
 tables at the west end and the output side and AHB port in the east region.
 
 ## Status
 
-Release 1.0 is commit 0272dbb. Both steppings are signed off: `make signoff`
-in a fresh clone of that commit, with an empty build folder and pinned thread
-counts, built A0 from synthesis to GDS and views, cut A1 as a metal-only
-change of A0's final database, and gave `SIGNOFF PASS` on both
-(`runs/11_release.rst`). `signoff run --release` then passed on both
-configurations in the same clone (`SIGNOFF PASS unimak_cse: 30 passed` and
-`SIGNOFF PASS unimak_cse_a1: 31 passed`, each with release true in its
-report). Every own check passed on both steppings, and the layer comparison
-found the 8 base layers of the two GDS identical and refused a GDS with one
-moved cell. Nothing is pending: `signoff/pending` was removed in 0272dbb.
+Release 1.0.1 is commit 6eaff9e. It keeps the layout of release 1.0 (commit
+0272dbb) and corrects the power figure: the sign-off now judges power and
+static IR drop while pixels stream, in a window from the workload's first
+accepted pixel to its last ink, and no longer over a run that spends 91% of
+its time loading tables. `make signoff` in a fresh clone of that commit, with
+an empty build folder and pinned thread counts, gave `SIGNOFF PASS` on A0 (30
+checks) and A1 (31), every own check passed on both, and `signoff run
+--release` passed on both (`runs/12_streaming_power.rst`). The final DEF
+files of A0 and A1 are identical, byte for byte, to those of a rebuild of
+release 1.0.
 
-A first clean run of commit 8e0fa24 gave the same databases and failed only
-because its pending row for port skew no longer covered a failure. The
-release run differs from it by that row and by the A1 bench, which now tells
-a set that wins over a clear from one that loses.
+- Streaming power is 83.29 mW on A0 and 83.34 mW on A1 at the typical
+  corner, against the 10.19 mW whole-run average that 1.0 reported. SRAM
+  reads draw 55% of it, the clock tree with its gates and dummy loads 17%,
+  register clock pins and internal power 16% and combinational logic 11%
+  (`make power-breakdown`, `runs/12_streaming_power.rst`). The static IR
+  drop at that power is 0.102% on VDD and 0.067% on VSS.
+- The hand-off views hold one SDC for each mode and corner, with the port
+  budgets as plain delays against the stepping's mean clock arrival. `make
+  views` and `make a1-views` read each in a plain OpenSTA session with only
+  the views and the kit, and time every port path within 0.1 ps of the
+  sign-off constraints.
 
 Still open, without a sign-off target behind it:
 
@@ -42,6 +49,11 @@ Still open, without a sign-off target behind it:
   `crossbar/slot_data[56]`, and port skew by 1.2 ps on
   `output_stage/pipe_idle` (0.499 ns against 0.5 ns). Any later change of
   the back end can tip either.
+- Power is reported, not yet lowered. The clock-leaf structure of power
+  review finding 16 and the bench file for power-only enables of finding 17
+  (`doc/design_review.rst`) wait for the power recovery work. Seven clock
+  buffers that the first ECO round put on antenna diodes (0.031 mW) stay in
+  the 1.0 layout.
 
 The sign-off command's DRC ran without the kit's extra rules, which it leaves
 out of a release of over 10,000 cells, and without a density check (its own
@@ -59,29 +71,36 @@ notes). Known weaknesses of the project's own tests:
   a1-bench`). A simulation with more than about 3 ns of delay on the
   acknowledge crossing would move the answer by one hclk edge and fail the
   bench on a correct design.
+- The power figures come from a simulation without cell delays, so glitch
+  power is left out, and the SRAM shares rest on the kit's typical SRAM
+  Liberty only.
+
+Every figure below comes from the release run of commit 6eaff9e (record 12),
+which reproduced each figure of release 1.0 (record 11) but the power and the
+IR drop.
 
 | target | specification | A0 | A1 | run |
 |---|---|---|---|---|
-| throughput | at least 108 Mpixel/s | 114.94 Mpixel/s | 114.94 Mpixel/s | bench `test=workload`, record 11 |
-| line rate | at least 45,000 lines/s | 47,890 lines/s | 47,890 lines/s | bench `test=workload`, record 11 |
-| latency | at most 16 pclk cycles | 14 cycles | 14 cycles | bench `test=workload`, record 11 |
-| bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 11 runs, 99.23% and 99.21%, 30 of 30 and 20 of 20 | 11 runs, 99.23% and 99.22%, 30 of 30 and 20 of 20 | sign-off, record 11 |
-| pclk setup, slow corner | 8.70 ns with 0.26 ns uncertainty and 5% OCV | +0.151 ns | +0.151 ns | sign-off, record 11 |
-| hold, every corner | 50 ps uncertainty | +0.0027 ns | +0.0026 ns | sign-off, record 11 |
-| port skew | 0.5 ns at port registers | 0.499 ns | 0.499 ns | sign-off, record 11 |
-| slew, capacitance, fanout, port buffers | the Liberty limits, a buffer at every port | met | met | sign-off, record 11 |
+| throughput | at least 108 Mpixel/s | 114.94 Mpixel/s | 114.94 Mpixel/s | bench `test=workload`, record 12 |
+| line rate | at least 45,000 lines/s | 47,890 lines/s | 47,890 lines/s | bench `test=workload`, record 12 |
+| latency | at most 16 pclk cycles | 14 cycles | 14 cycles | bench `test=workload`, record 12 |
+| bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 11 runs, 99.23% and 99.21%, 30 of 30 and 20 of 20 | 11 runs, 99.23% and 99.22%, 30 of 30 and 20 of 20 | sign-off, record 12 |
+| pclk setup, slow corner | 8.70 ns with 0.26 ns uncertainty and 5% OCV | +0.151 ns | +0.151 ns | sign-off, record 12 |
+| hold, every corner | 50 ps uncertainty | +0.0027 ns | +0.0026 ns | sign-off, record 12 |
+| port skew | 0.5 ns at port registers | 0.499 ns | 0.499 ns | sign-off, record 12 |
+| slew, capacitance, fanout, port buffers | the Liberty limits, a buffer at every port | met | met | sign-off, record 12 |
 | utilization | 56% with spares, judged at placement | 56.93% placed, 59.4% final | same cells | `make check-utilization`; final from the sign-off |
-| die area | at most 2,760,000 um2 | 2,754,216 um2 | same | sign-off goal, record 11 |
-| spares | 3.0 to 3.5% of cell area, every cell within 75 um | 3.23%, 70.3 um | 3.23%, 70.3 um | `make check-spares`, record 11 |
-| A1 change | spares only, base layers untouched | | 31 spares, 0 cells added, removed, moved or resized, 119 nets routed again, base layers equal | ECO report, sign-off frozen and goals, `make check-layers-a0-a1`, record 11 |
-| A1 reserve | 2.5 ns slack, linear register to output buffer | 7.10 ns (worst lane) | 4.89 to 5.87 ns | ECO report `a1_eco.rpt`, record 11 |
-| static IR drop | under 3% per rail | 0.057% | 0.057% | sign-off, record 11 |
+| die area | at most 2,760,000 um2 | 2,754,216 um2 | same | sign-off goal, record 12 |
+| spares | 3.0 to 3.5% of cell area, every cell within 75 um | 3.23%, 70.3 um | 3.23%, 70.3 um | `make check-spares`, record 12 |
+| A1 change | spares only, base layers untouched | | 31 spares, 0 cells added, removed, moved or resized, 119 nets routed again, base layers equal | ECO report, sign-off frozen and goals, `make check-layers-a0-a1`, record 12 |
+| A1 reserve | 2.5 ns slack, linear register to output buffer | 7.10 ns (worst lane) | 4.89 to 5.87 ns | ECO report `a1_eco.rpt`, record 12 |
+| static IR drop | under 3% per rail, at the streaming power | 0.102% VDD, 0.067% VSS | 0.102% VDD, 0.067% VSS | sign-off, record 12 |
 | routing layers | signals Metal1 to Metal5, nothing on TopMetal2 | met | met | sign-off routing; `make check-tm2` |
-| scan | full scan, chains of at most 250 flops | 17 chains, 3,736 cells, longest 226, all flushed | same | `scripts/scan_flush.py`, record 11 |
-| four-state reset | no control output unknown after reset | 0 unknown of 396 samples | 0 unknown of 396 samples | `scripts/fourstate_reset.py`, record 11 |
-| DRC, LVS | no marker, every pin matched | both pass | both pass | sign-off, record 11 |
-| standard-cell area | none set | 742,287 um2 (+9.9% over placement) | same | `make area-growth`, record 11 |
-| power | none set | 10.19 mW on the workload at typical | 10.20 mW | sign-off, record 11 |
+| scan | full scan, chains of at most 250 flops | 17 chains, 3,736 cells, longest 226, all flushed | same | `scripts/scan_flush.py`, record 12 |
+| four-state reset | no control output unknown after reset | 0 unknown of 396 samples | 0 unknown of 396 samples | `scripts/fourstate_reset.py`, record 12 |
+| DRC, LVS | no marker, every pin matched | both pass | both pass | sign-off, record 12 |
+| standard-cell area | none set | 742,287 um2 (+9.9% over placement) | same | `make area-growth`, record 12 |
+| power | none set; judged while pixels stream | 83.29 mW at typical: SRAM reads 46.02 (estimate), clock tree, gates and dummy loads 13.76, registers 14.02, combinational and hold cells 8.77, spares 0.71, leakage 0.01 (1.0 whole-run average 10.19 mW) | 83.34 mW | sign-off and `make power-breakdown`, record 12 |
 
 Run records and the run table are in `runs/`.
 
@@ -133,10 +152,11 @@ counts as signed off.
 | `make bench` | lock, design and bench checks alone |
 | `make place` | synthesis to the placed database `build/flow/8_place.odb` |
 | `make finish` | clock tree, routing and GDS |
-| `make views` | A0 hand-off views in `build/views/a0` (GDS, LEF, Liberty per corner, Verilog, SPEF per corner, SDC per mode) |
+| `make views` | A0 hand-off views in `build/views/a0` (GDS, LEF, Liberty per corner, Verilog, SPEF per corner, SDC per mode and corner, each read in a plain OpenSTA session) |
 | `make a1-bench` | A1 sources, then lock, design, bench, coverage and mutants on the A1 RTL |
 | `make a1-eco a1-views spare-map` | A1 as a metal-only ECO of A0's final database, its views in `build/views/a1`, the spare map of both |
+| `make power-breakdown` | the sign-off's A0 power by class, with the SRAM check against the Liberty |
 | `make area-growth` | standard-cell area from placement to the final database, by the step that added each cell |
 | `make signoff` | every stage of A0 and A1 from a clean checkout, the sign-off command on both and the project's own checks on both |
 
-`.ci/run` installs what is missing and calls `make ci`. From a fresh clone of commit 773eece with an empty home folder it passed in 4 min 1 s.
+`.ci/run` installs what is missing and calls `make ci`. From a fresh clone of commit 7c11920 with an empty home folder it passed in 5 min 22 s.
