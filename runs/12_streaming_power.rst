@@ -19,7 +19,8 @@ figures of each, and every own check passed on both steppings (scan flush of
 17 chains, 3,736 cells, longest 226; four-state reset 0 unknown of 396;
 spares 3.23%, farthest cell 70.3 um; utilization 56.93% at placement;
 TopMetal2 empty; clock slew N/A, with no clock-path limit in the SDC; the
-A0/A1 layer comparison found the 8 base layers identical).
+A0/A1 layer comparison found the 8 base layers identical and refused a GDS
+with one moved cell). ``make signoff`` ended with status 0.
 ``signoff run --release`` then passed on both configurations in the same
 build (release true in each report).
 
