@@ -101,3 +101,10 @@ max = 2760000
 [power]
 from_ns = "stream_start_ns"
 to_ns = "stream_end_ns"
+
+# Streaming power at most 50 mW, from 83.29 mW at release 1.0.1: node bank reads that repeat the bank's last word are
+# skipped (about 80% of workload pixels, 39.5 to about 8 mW), and the clock tree is built without dummy loads to a leaf
+# slew taken from its setup margin (13.8 to 7 or 8 mW)
+[[goal]]
+figure = "power_mw"
+max = 50.0
