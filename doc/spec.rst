@@ -88,7 +88,7 @@ travel with their pixel through every stage.
    * - 8
      - slot
      - ``return_xbar``
-     - vertex slots 0 to 4, 60 bits each
+     - vertex slots 0 to 4, 60 bits each, and the fractions in two copies
    * - 9
      - product
      - ``ink_lane`` x 6
@@ -125,6 +125,12 @@ read, the saturation and the six comparisons fill that cycle, and the
 multiplexer that puts the fractions in rank order would not fit in it as well,
 so it sits in the vertex stage, in parallel with the node map. The ranks also
 select the vertices directly, so the order is never registered separately.
+
+Edge 8 registers the four rank-ordered fractions twice, once for the lanes of
+the north sub-band (C, M, Y) and once for those of the south (K, O, G). One
+copy drove the weights of all 24 multipliers across both sub-bands and was the
+worst setup path of release 1.0.1. The copies carry a keep attribute, so that
+synthesis does not merge them.
 
 A pixel accepted at edge 0 enters a new register at each of the edges 1 to 14
 and drives ink_valid and ink_data after edge 14. The latency without
@@ -497,6 +503,71 @@ each. The map is one-to-one within every bank, which
      - 8
      - 8
      - 8
+
+Read skip
+---------
+
+Within one grid cell the vertices v0 and v4 are the same for every simplex,
+and v1 to v3 repeat whenever the fraction order repeats. On smooth images a
+bank's word therefore often equals the word it had for the pixel before, and
+such a read is skipped. Pixel n skips bank b when its word for bank b equals
+the word of pixel n - 1 for bank b and the bank's last-valid flag is set. The
+read energy of a 512x64 read (68.9 pJ in the kit's typical Liberty) is then
+saved, and nothing at the ports or in any stage register changes.
+
+The reference is the previous pixel in the stream, not the last read that has
+taken place. With pixels back to back, the read of pixel n - 1 happens one
+edge after pixel n is compared, so a reference set by reads would still hold
+the word of pixel n - 2. Per bank a last-word register and a last-valid flag
+are loaded by every valid pixel as it enters the address stage (edge 5),
+whether it reads or skips. They are never loaded in a held cycle.
+
+.. list-table:: Read skip registers, per bank
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - Register
+     - Edge
+     - Loaded with
+   * - last word
+     - 5
+     - the entering pixel's word, at every edge where hold is low and
+       vertex_valid is high
+   * - last valid
+     - 5
+     - 1 at the same edges; 0 at every edge while ENABLE is 0 or
+       test_mode is 1, and asynchronously by presetn
+   * - address skip
+     - 5
+     - the compare of the entering word with the last word, ANDed with last
+       valid, beside the address
+   * - array skip
+     - 6
+     - address skip, beside the array stage
+
+The compare runs in the transport stage, between edges 4 and 5. MEN and REN
+stay registered. For a pixel that enters the address stage at an unheld edge
+the enable flop takes the compare directly, and for a pixel held in the
+address stage it takes the registered address skip, so the enables are low for
+the read edge of a skipping pixel. One cycle later the array skip closes that
+bank's read-register clock gate, and the read register keeps the data of its
+last read, which is of the same word. The macro also keeps A_DOUT while MEN is
+low, as held pixels already rely on, but the read register does not depend on
+it.
+
+Table accesses are served only while ENABLE is 0 and the pipeline is empty,
+and last-valid is 0 in that time, so no table write can fall between two
+pixels that compare against each other. The first pixel after presetn, after
+ENABLE was 0 for at least one cycle, or after test_mode was 1 reads every bank.
+Scan shift loads last-valid like any other flop, and test_mode clears it in
+the first cycle of capture.
+
+The curve tables keep one read per channel and pixel. They have no read
+register, because the SRAM output is the coordinate register of edge 2, so a
+skipped curve read would rest on the macro keeping A_DOUT alone. Each
+channel's address repeats in 8 to 16% of workload pixels, so a skip would
+save at most about 0.7 mW of the 6.5 mW of curve reads, against about 0.25 mW
+for its 36 flops, their clock and the compares.
 
 Flow control
 ============
@@ -1050,8 +1121,8 @@ of 8.70 ns and the hclk period of 10.0 ns. The figure is the average over a
 window from the first accepted pixel (``FIGURE stream_start_ns``) to the last
 ink taken (``FIGURE stream_end_ns``). In that window ENABLE is set,
 pix_valid and ink_ready stay high, and one pixel enters and one ink leaves in
-every pclk cycle, so every node bank and every curve table is read in every
-cycle.
+every pclk cycle. Every curve table is read in every cycle, and every node bank
+in every cycle whose word differs from the pixel before (see Read skip).
 
 Before the window the run loads its tables over AHB, about 5,900 writes
 through the bridge with pixels stopped and pclk running. The average over the

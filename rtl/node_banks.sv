@@ -5,6 +5,8 @@ module node_banks (
   input  logic             prst_sync_n,
   input  logic             scan_en,
   input  logic             hold_next,
+  input  logic             stream_enable,
+  input  logic             test_mode,
   output logic             hold,
   input  logic             vertex_valid,
   input  logic [4:0][8:0]  vertex_word,
@@ -199,12 +201,43 @@ module node_banks (
     read_eop <= array_marker[1];
   end
 
+  // READ SKIP REFERENCE
+  // A pixel skips a bank whose word equals the previous pixel's word for it. The reference is loaded by every pixel
+  // that enters the address stage, read or skipped, because the previous pixel's own read has not yet happened when
+  // the next one is compared.
+  logic            skip_clear;
+  logic            last_load;
+  logic            last_clk;
+  logic [4:0][8:0] last_word;
+  logic [4:0]      last_valid;
+
+  assign skip_clear = ~stream_enable | test_mode;
+  assign last_load = ~hold_middle & vertex_valid;
+
+  clock_gate gate_last (
+    .clk         (pclk),
+    .enable      (last_load),
+    .test_enable (scan_en),
+    .gated_clk   (last_clk)
+  );
+
+  always_ff @(posedge last_clk) begin
+    last_word <= vertex_word;
+  end
+
+  always_ff @(posedge pclk or negedge prst_n) begin
+    if (!prst_n) begin
+      last_valid <= '0;
+    end else if (skip_clear) begin
+      last_valid <= '0;
+    end else if (last_load) begin
+      last_valid <= '1;
+    end
+  end
+
   // BANKS
   // MEN and REN are registered one cycle ahead of the read edge, from the next hold value.
-  logic            read_next;
   logic [4:0][63:0] bank_read;
-
-  assign read_next = ~hold_next & (hold_middle ? address_valid : vertex_valid);
 
   for (genvar b = 0; b < 5; b++) begin : g_bank
     logic        selected;
@@ -222,12 +255,29 @@ module node_banks (
     logic        wen;
     logic        ren;
     logic [63:0] dout;
+    logic        vertex_skip;
+    logic        address_skip;
+    logic        array_skip;
+    logic        bank_read_next;
 
     assign selected = table_step[0] & table_select[b];
     assign pin_advance = address_advance | selected;
     assign data_advance = selected & table_write;
     assign enable_advance = ~prst_sync_n | selected | men | vertex_valid | address_valid;
-    assign capture_advance = read_advance | (table_read_capture & table_select[b]);
+    assign capture_advance = (read_advance & ~array_skip) | (table_read_capture & table_select[b]);
+
+    // read skip, compared in the transport stage and carried with the address
+    assign vertex_skip = last_valid[b] & (vertex_word[b] == last_word[b]);
+    assign bank_read_next = ~hold_next & (hold_middle ? address_valid & ~address_skip : vertex_valid & ~vertex_skip);
+
+    always_ff @(posedge address_clk) begin
+      address_skip <= vertex_skip;
+    end
+
+    // A skipped pixel leaves the read register closed, so it keeps the data of the same word.
+    always_ff @(posedge array_clk) begin
+      array_skip <= address_skip;
+    end
 
     // address transport stage
     clock_gate gate_pin (
@@ -262,9 +312,9 @@ module node_banks (
     );
 
     always_ff @(posedge enable_clk) begin
-      men <= prst_sync_n & (read_next | selected);
+      men <= prst_sync_n & (bank_read_next | selected);
       wen <= prst_sync_n & selected & table_write;
-      ren <= prst_sync_n & (read_next | (selected & ~table_write));
+      ren <= prst_sync_n & (bank_read_next | (selected & ~table_write));
     end
 
     sram_512x64 bank (

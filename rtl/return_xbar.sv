@@ -12,7 +12,7 @@ module return_xbar (
   input  logic             read_eop,
   output logic             slot_valid,
   output logic [4:0][59:0] slot_data,
-  output logic [3:0][8:0]  slot_fraction,
+  output logic [1:0][3:0][8:0] slot_fraction,
   output logic             slot_eol,
   output logic             slot_eop
 );
@@ -56,9 +56,22 @@ module return_xbar (
 
   always_ff @(posedge slot_clk) begin
     slot_data <= slot_next;
-    slot_fraction <= read_fraction;
     slot_eol <= read_eol;
     slot_eop <= read_eop;
+  end
+
+  // FRACTION COPIES
+  // One copy of the fractions for each lane group, north (lanes 0 to 2) and south (3 to 5). A single copy drove all
+  // six lanes' multipliers and was the worst setup path, so the copies are kept from being merged.
+  for (genvar g = 0; g < 2; g++) begin : g_fraction
+    (* keep *) logic [3:0][8:0] fraction;
+
+    (* keep *)
+    always_ff @(posedge slot_clk) begin
+      fraction <= read_fraction;
+    end
+
+    assign slot_fraction[g] = fraction;
   end
 
 endmodule

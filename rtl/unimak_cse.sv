@@ -342,6 +342,8 @@ module unimak_cse #(
     .prst_sync_n     (prst_sync_n),
     .scan_en         (scan_en),
     .hold_next       (hold_next),
+    .stream_enable   (enable),
+    .test_mode       (test_mode),
     .hold            (hold_middle),
     .vertex_valid    (vertex_valid),
     .vertex_word     (vertex_word),
@@ -376,7 +378,7 @@ module unimak_cse #(
   // RETURN CROSSBAR (EDGE 8)
   logic             slot_valid;
   logic [4:0][59:0] slot_data;
-  logic [3:0][8:0]  slot_fraction;
+  logic [1:0][3:0][8:0] slot_fraction;  // north and south lane groups
   logic             slot_eol;
   logic             slot_eop;
 
@@ -419,7 +421,7 @@ module unimak_cse #(
       .hold          (hold_middle),
       .slot_valid    (slot_valid),
       .vertex_ink    (vertex_ink),
-      .slot_fraction (slot_fraction),
+      .slot_fraction (slot_fraction[e / 3]),
       .slot_marker   ((e == 0) ? {slot_eop, slot_eol} : 2'b00),
       .product_valid (product_valid[e]),
       .sum_valid     (lane_valid[e]),
