@@ -518,9 +518,12 @@ saved, and nothing at the ports or in any stage register changes.
 The reference is the previous pixel in the stream, not the last read that has
 taken place. With pixels back to back, the read of pixel n - 1 happens one
 edge after pixel n is compared, so a reference set by reads would still hold
-the word of pixel n - 2. Per bank a last-word register and a last-valid flag
-are loaded by every valid pixel as it enters the address stage (edge 5),
-whether it reads or skips. They are never loaded in a held cycle.
+the word of pixel n - 2. Per bank the last word and a last-valid flag are
+loaded by every valid pixel as it enters the address stage (edge 5), whether
+it reads or skips. They are never loaded in a held cycle. The bank's address
+register at the pins holds the last word. It loads only when a valid pixel
+enters the address stage or a table access starts, and keeps its value over
+empty cycles.
 
 .. list-table:: Read skip registers, per bank
    :header-rows: 1
@@ -529,18 +532,18 @@ whether it reads or skips. They are never loaded in a held cycle.
    * - Register
      - Edge
      - Loaded with
-   * - last word
+   * - address (last word)
      - 5
      - the entering pixel's word, at every edge where hold is low and
-       vertex_valid is high
+       vertex_valid is high, or the table word at the start of a table access
    * - last valid
      - 5
      - 1 at the same edges; 0 at every edge while ENABLE is 0 or
        test_mode is 1, and asynchronously by presetn
    * - address skip
      - 5
-     - the compare of the entering word with the last word, ANDed with last
-       valid, beside the address
+     - the compare of the entering word with the address register, ANDed
+       with last valid
    * - array skip
      - 6
      - address skip, beside the array stage
@@ -562,12 +565,15 @@ ENABLE was 0 for at least one cycle, or after test_mode was 1 reads every bank.
 Scan shift loads last-valid like any other flop, and test_mode clears it in
 the first cycle of capture.
 
-The curve tables keep one read per channel and pixel. They have no read
-register, because the SRAM output is the coordinate register of edge 2, so a
-skipped curve read would rest on the macro keeping A_DOUT alone. Each
-channel's address repeats in 8 to 16% of workload pixels, so a skip would
-save at most about 0.7 mW of the 6.5 mW of curve reads, against about 0.25 mW
-for its 36 flops, their clock and the compares.
+The four curve tables follow the same rule per channel. A pixel skips curve
+table c when its channel value equals the previous pixel's value of channel c
+and the tables' last-valid flag is set. The curve address register at the
+table's pins is the reference, and it loads only when a valid pixel enters
+edge 1 or a table access starts. The flag is set and cleared as for the
+banks, and an address skip flop per table carries the compare for a pixel held
+at edge 1. The curve tables have no read register, because the SRAM output is
+the coordinate register of edge 2. A skipped curve read therefore rests on the
+macro keeping A_DOUT while MEN is low, as a held pixel already does.
 
 Flow control
 ============

@@ -6,6 +6,8 @@ module in_curve (
   input  logic             scan_en,
   input  logic             hold,
   input  logic             hold_next,
+  input  logic             stream_enable,
+  input  logic             test_mode,
   input  logic             in_valid,
   input  logic [31:0]      in_data,
   input  logic             in_eol,
@@ -54,10 +56,47 @@ module in_curve (
     address_eop <= in_eop;
   end
 
+  // READ SKIP
+  // A pixel skips a channel's table when its value equals the previous pixel's. The address register is the
+  // reference, so it loads only when a valid pixel enters or a table access starts, and keeps its value over empty
+  // cycles.
+  logic       skip_clear;
+  logic       channel_load;
+  logic       channel_clk;
+  logic       last_valid;
+  logic [3:0] channel_skip;
+  logic [3:0] address_skip;
+
+  assign skip_clear = ~stream_enable | test_mode;
+  assign channel_load = (~hold & in_valid) | curve_load;
+
+  clock_gate gate_channel (
+    .clk         (pclk),
+    .enable      (channel_load),
+    .test_enable (scan_en),
+    .gated_clk   (channel_clk)
+  );
+
+  always_ff @(posedge pclk or negedge prst_n) begin
+    if (!prst_n) begin
+      last_valid <= 1'b0;
+    end else if (skip_clear) begin
+      last_valid <= 1'b0;
+    end else if (~hold & in_valid) begin
+      last_valid <= 1'b1;
+    end
+  end
+
   for (genvar c = 0; c < 4; c++) begin : g_address
-    always_ff @(posedge address_clk) begin
+    assign channel_skip[c] = last_valid & (in_data[8*c +: 8] == address[c]);
+
+    always_ff @(posedge channel_clk) begin
       address[c] <= curve_load ? curve_addr : in_data[8*c +: 8];
     end
+  end
+
+  always_ff @(posedge address_clk) begin
+    address_skip <= channel_skip;
   end
 
   // WRITE DATA
@@ -80,11 +119,9 @@ module in_curve (
   logic [3:0] men;
   logic [3:0] wen;
   logic [3:0] ren;
-  logic       read_next;
   logic       enable_advance;
   logic       enable_clk;
 
-  assign read_next = ~hold_next & (hold ? address_valid : in_valid);
   assign enable_advance = ~prst_sync_n | curve_load | (|men) | in_valid | address_valid;
 
   clock_gate gate_enable (
@@ -96,8 +133,10 @@ module in_curve (
 
   for (genvar c = 0; c < 4; c++) begin : g_enable
     logic selected;
+    logic read_next;
 
     assign selected = curve_load & (curve_select == 2'(c));
+    assign read_next = ~hold_next & (hold ? address_valid & ~address_skip[c] : in_valid & ~channel_skip[c]);
 
     always_ff @(posedge enable_clk) begin
       men[c] <= prst_sync_n & (read_next | selected);

@@ -202,28 +202,16 @@ module node_banks (
   end
 
   // READ SKIP REFERENCE
-  // A pixel skips a bank whose word equals the previous pixel's word for it. The reference is loaded by every pixel
-  // that enters the address stage, read or skipped, because the previous pixel's own read has not yet happened when
-  // the next one is compared.
-  logic            skip_clear;
-  logic            last_load;
-  logic            last_clk;
-  logic [4:0][8:0] last_word;
-  logic [4:0]      last_valid;
+  // A pixel skips a bank whose word equals the previous pixel's word for it. Each bank's address register is the
+  // reference: it loads only when a valid pixel enters the address stage, read or skipped, or a table access starts.
+  // Reads cannot serve as the reference, because the previous pixel's own read has not yet happened when the next
+  // one is compared.
+  logic       skip_clear;
+  logic       last_load;
+  logic [4:0] last_valid;
 
   assign skip_clear = ~stream_enable | test_mode;
   assign last_load = ~hold_middle & vertex_valid;
-
-  clock_gate gate_last (
-    .clk         (pclk),
-    .enable      (last_load),
-    .test_enable (scan_en),
-    .gated_clk   (last_clk)
-  );
-
-  always_ff @(posedge last_clk) begin
-    last_word <= vertex_word;
-  end
 
   always_ff @(posedge pclk or negedge prst_n) begin
     if (!prst_n) begin
@@ -261,13 +249,13 @@ module node_banks (
     logic        bank_read_next;
 
     assign selected = table_step[0] & table_select[b];
-    assign pin_advance = address_advance | selected;
+    assign pin_advance = last_load | selected;
     assign data_advance = selected & table_write;
     assign enable_advance = ~prst_sync_n | selected | men | vertex_valid | address_valid;
     assign capture_advance = (read_advance & ~array_skip) | (table_read_capture & table_select[b]);
 
     // read skip, compared in the transport stage and carried with the address
-    assign vertex_skip = last_valid[b] & (vertex_word[b] == last_word[b]);
+    assign vertex_skip = last_valid[b] & (vertex_word[b] == address);
     assign bank_read_next = ~hold_next & (hold_middle ? address_valid & ~address_skip : vertex_valid & ~vertex_skip);
 
     always_ff @(posedge address_clk) begin

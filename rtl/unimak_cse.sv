@@ -256,6 +256,8 @@ module unimak_cse #(
     .scan_en       (scan_en),
     .hold          (hold_west),
     .hold_next     (hold_next),
+    .stream_enable (enable),
+    .test_mode     (test_mode),
     .in_valid      (in_valid),
     .in_data       (in_data),
     .in_eol        (in_eol),

@@ -7,11 +7,12 @@ CHECK_FINAL_GDS ?= build/flow/6_final.gds
 CHECK_FINAL_NETLIST ?= build/flow/6_final.v
 CHECK_PLACED_ODB ?= build/flow/8_place.odb
 CHECK_SCAN_CHAINS ?= build/flow/reports/scan_chains.txt
+CHECK_SYNTH_NETLIST ?= build/flow/1_synth.v
 CHECK_SPEF ?= build/flow/6_final_CORNER.spef
 CHECK_A1_GDS ?= build/a1/flow/6_final.gds
 SPARE_PREFIX ?= spare_
 
-CHECKS := scan-flush fourstate-reset check-spares check-utilization check-tm2 check-clock-slew
+CHECKS := scan-flush fourstate-reset check-spares check-utilization check-tm2 check-clock-slew check-fraction-copies
 .PHONY: checks checks-a1 checks-selftest $(CHECKS) check-layers-a0-a1 $(addsuffix -selftest,$(CHECKS) check-layers-a0-a1)
 
 # Every check runs even after one fails, and the target fails if any did.
@@ -35,6 +36,13 @@ scan-flush:
 
 scan-flush-selftest:
 	$(CHECKS_PYTHON) scripts/scan_flush.py --selftest
+
+# The slot-stage fractions stand in two copies in the synthesized netlist, one for each lane group
+check-fraction-copies:
+	$(CHECKS_PYTHON) scripts/check_fraction_copies.py --netlist $(CHECK_SYNTH_NETLIST)
+
+check-fraction-copies-selftest:
+	$(CHECKS_PYTHON) scripts/check_fraction_copies.py --netlist $(CHECK_SYNTH_NETLIST) --selftest
 
 fourstate-reset:
 	$(CHECKS_PYTHON) scripts/fourstate_reset.py --netlist $(CHECK_FINAL_NETLIST)
