@@ -9,6 +9,10 @@ FLOW_THREADS ?= 8
 # nets, twice the platform's placement estimate, so a flop's 300 fF limit is reached near 700 um of wire.
 MAX_WIRE_LENGTH ?= 600
 
+# Ties of one kind within this reach (um) share a cell at placement, up to this many pins a cell
+TIE_RADIUS ?= 20
+TIE_FANOUT ?= 4
+
 # CORE OUTLINE
 # Fixed at the first synthesis of the full design from its cell area. The floorplan stage prints the derivation again
 # in reports/synth_size.txt, so that a later netlist can be compared with it.
@@ -19,7 +23,7 @@ ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/ihp-sg13g2/unimak_cse/base
 ORFS_MAKE = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
   WORK_HOME=$(FLOW_BUILD)/orfs PROJECT_ROOT=$(PROJECT_ROOT) KNOTS=$(KNOTS) NUM_CORES=$(FLOW_THREADS)
 OPENROAD_STAGE = cd $(FLOW_BUILD) && mkdir -p logs reports && \
-  FLOW_BUILD=$(FLOW_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) MAX_WIRE_LENGTH=$(MAX_WIRE_LENGTH) \
+  FLOW_BUILD=$(FLOW_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) MAX_WIRE_LENGTH=$(MAX_WIRE_LENGTH) TIE_RADIUS=$(TIE_RADIUS) TIE_FANOUT=$(TIE_FANOUT) \
   QT_QPA_PLATFORM=offscreen openroad -threads $(FLOW_THREADS) -no_init -exit
 
 .PHONY: synth floorplan scan pdn global_place spares stitch place flow-report check-floorplan check-floorplan-fails
