@@ -114,9 +114,10 @@ travel with their pixel through every stage.
      - ``ink_out``
      - ink_data, ink_eol, ink_eop
 
-At the SRAM stages the macro's own input latch is the register. At edge 1 each
-curve SRAM samples its address, which is the pixel channel itself, and edge 2
-registers bits 10:0 of its output. Edge 5 loads the address registers that sit
+At the SRAM stages the macro's own input latch is the register. Edge 1 loads
+the address registers at each curve table's pins with the pixel channel
+itself, the table samples them at edge 2, and bits 10:0 of its output are the
+coordinate. Edge 5 loads the address registers that sit
 at each bank's pins, the bank samples them at edge 6, and edge 7 registers the
 60 ink bits of each read at the pins.
 
@@ -539,14 +540,15 @@ empty cycles.
    * - last valid
      - 5
      - 1 at the same edges; 0 at every edge while ENABLE is 0 or
-       test_mode is 1, and asynchronously by presetn
+       test_mode is 1, held or not, and asynchronously by presetn. The clear
+       wins over the set.
    * - address skip
      - 5
      - the compare of the entering word with the address register, ANDed
-       with last valid
+       with last valid, at every edge where the address stage advances
    * - array skip
      - 6
-     - address skip, beside the array stage
+     - address skip, at every edge where the array stage advances
 
 The compare runs in the transport stage, between edges 4 and 5. MEN and REN
 stay registered. For a pixel that enters the address stage at an unheld edge
@@ -554,22 +556,40 @@ the enable flop takes the compare directly, and for a pixel held in the
 address stage it takes the registered address skip, so the enables are low for
 the read edge of a skipping pixel. One cycle later the array skip closes that
 bank's read-register clock gate, and the read register keeps the data of its
-last read, which is of the same word. The macro also keeps A_DOUT while MEN is
-low, as held pixels already rely on, but the read register does not depend on
-it.
+last read, which is of the same word. The read register loads pixel data only
+in a cycle with a valid pixel in the array stage, so an empty cycle does not
+reload it either. The macro also keeps A_DOUT while MEN is low, as held pixels
+already rely on, but the read register does not depend on it. Table reads
+and writes set MEN and REN and open the read register regardless of the
+skip flags.
 
 Table accesses are served only while ENABLE is 0 and the pipeline is empty,
 and last-valid is 0 in that time, so no table write can fall between two
-pixels that compare against each other. The first pixel after presetn, after
-ENABLE was 0 for at least one cycle, or after test_mode was 1 reads every bank.
-Scan shift loads last-valid like any other flop, and test_mode clears it in
-the first cycle of capture.
+pixels that compare against each other. The first pixel to enter the address
+stage after presetn, or after an edge at which ENABLE was 0 or test_mode was
+1, reads every bank. A pixel that was in flight while ENABLE was 0 and enters
+after ENABLE is set again reads, and the pixel after it compares against it
+as usual. Scan shift loads last-valid like any other flop. After test mode
+every register holds scan data and the tables may have been written by a
+capture, so presetn must be asserted and the tables loaded again before
+pixels are sent.
+
+On the workload run (``+test=workload``, 9,600 pixels) the five banks are read
+1,778 to 1,991 times each, so 79 to 81% of bank reads are skipped, and each
+curve table 8,046 to 8,829 times, so 8 to 16% are skipped. At 68.9 pJ per
+512x64 read and 14.2 pJ per 256x16 read (kit's typical Liberty, an estimate)
+and 114.9 Mpixel/s, the skip lowers the bank reads from 39.6 to about 7.9 mW
+and the curve reads from 6.5 to about 5.8 mW while the workload streams. A
+stream that changes every word and channel on every pixel skips nothing, so
+the block's maximum streaming power is measured apart from the operating
+power.
 
 The four curve tables follow the same rule per channel. A pixel skips curve
 table c when its channel value equals the previous pixel's value of channel c
 and the tables' last-valid flag is set. The curve address register at the
-table's pins is the reference, and it loads only when a valid pixel enters
-edge 1 or a table access starts. The flag is set and cleared as for the
+table's pins (edge 1) is the reference. It loads only when a valid pixel
+moves from the input register into it or a table access starts, and the
+compare is between the input register and it, ahead of edge 1. The flag is set and cleared as for the
 banks, and an address skip flop per table carries the compare for a pixel held
 at edge 1. The curve tables have no read register, because the SRAM output is
 the coordinate register of edge 2. A skipped curve read therefore rests on the
@@ -761,7 +781,8 @@ keeps a third copy of presetn in hclk.
      - ``reset_sync`` (pclk)
      - asynchronously, released after two pclk edges: pipeline valids, hold
        copies, pix_ready, output buffer and ink_valid, CTRL, LIMIT, knots
-       (to the identity curve) and LIMITED
+       (to the identity curve), LIMITED and the read-skip last-valid flags
+       of the banks and curve tables
    * - prst_sync_n
      - ``sync_2ff`` (pclk)
      - synchronously, on assertion and on release: the request logic and
@@ -1127,8 +1148,11 @@ of 8.70 ns and the hclk period of 10.0 ns. The figure is the average over a
 window from the first accepted pixel (``FIGURE stream_start_ns``) to the last
 ink taken (``FIGURE stream_end_ns``). In that window ENABLE is set,
 pix_valid and ink_ready stay high, and one pixel enters and one ink leaves in
-every pclk cycle. Every curve table is read in every cycle, and every node bank
-in every cycle whose word differs from the pixel before (see Read skip).
+every pclk cycle. A node bank or curve table is read in every cycle whose word
+or channel differs from the pixel before (see Read skip), so the figure
+depends on the image. The maximum streaming power, with noise and with every
+channel alternating between 0 and 255, is given in the integration notes
+beside it.
 
 Before the window the run loads its tables over AHB, about 5,900 writes
 through the bridge with pixels stopped and pclk running. The average over the

@@ -252,7 +252,7 @@ module node_banks (
     assign pin_advance = last_load | selected;
     assign data_advance = selected & table_write;
     assign enable_advance = ~prst_sync_n | selected | men | vertex_valid | address_valid;
-    assign capture_advance = (read_advance & ~array_skip) | (table_read_capture & table_select[b]);
+    assign capture_advance = (read_advance & array_valid & ~array_skip) | (table_read_capture & table_select[b]);
 
     // read skip, compared in the transport stage and carried with the address
     assign vertex_skip = last_valid[b] & (vertex_word[b] == address);
