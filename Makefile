@@ -35,6 +35,7 @@ include flow/backend.mk
 include scripts/checks.mk
 include flow/handoff.mk
 include scripts/power.mk
+include scripts/skip.mk
 
 # FLOW CHECKS AT GLOBAL PLACEMENT
 FLOW_CHECK = cd build/flow && FLOW_BUILD=$(CURDIR)/build/flow PLATFORM_DIR=$(PLATFORM_DIR) openroad -threads 4 -no_init -exit
@@ -77,6 +78,7 @@ run-pictures: finish flow-report
 # CONTINUOUS INTEGRATION
 ci: check-model cases-check
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(JOBS)
+	$(MAKE) skip-cover skip-cover-fails
 	$(MAKE) place check-global-place check-global-place-fails check-floorplan check-floorplan-fails
 	$(SIGNOFF) run $(CONFIG) --early build/flow/8_place.odb --out build/signoff/early -j $(JOBS)
 
