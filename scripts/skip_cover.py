@@ -7,6 +7,9 @@ import sys
 COVER_LINE = re.compile(r"COVER (\w+) (\d+)")
 NOT_RUNS = ("build.log", "compile.log")
 
+# One point of each bound checker. A checker missing from every run leaves no gap between runs, so it is looked for
+CHECKERS = {"bank_skip_checks": "skip_bank0", "curve_skip_checks": "curve_skip_table0"}
+
 
 def run_logs(folder):
     logs = sorted(path for path in folder.glob("*.log") if path.name not in NOT_RUNS and not path.name.endswith(".again.log"))
@@ -47,6 +50,11 @@ def main():
     gaps = [f"{run} lacks {name}" for run, counts in runs.items() for name in names if name not in counts]
     if gaps:
         print("skip cover: " + "; ".join(gaps))
+        return 1
+
+    absent = [f"{checker} ({point})" for checker, point in CHECKERS.items() if point not in names]
+    if absent:
+        print(f"skip cover: no run printed {', '.join(absent)}, so the checker was not bound")
         return 1
 
     totals = {name: sum(counts[name] for counts in runs.values()) for name in names}

@@ -80,13 +80,14 @@ reason = "resets asserted asynchronously and released through synchronizers in t
 extra_rules = false
 
 # BOUND CHECKS
-# The read skip shows only at the bank pins, and the design's own bench may not hold a bind. The checker bound to
-# node_banks therefore runs in a second bench with the same runs, which coverage runs on the RTL and fails on an
-# assertion. Mutants simulate a flattened copy of the design with no node_banks instance, so the checker is absent
+# The read skip shows only at the SRAM pins, and the design's own bench may not hold a bind. The checkers bound to
+# node_banks and in_curve therefore run in a second bench with the same runs, which coverage runs on the RTL and fails
+# on an assertion. Mutants simulate a flattened copy of the design with neither instance, so the checkers are absent
 # there and those runs only repeat the design's bench.
 [[extra_bench]]
 top = "unimak_cse_tb"
-files = ["tb/ahb_master.sv", "tb/stream_checker.sv", "tb/ahb_checker.sv", "tb/unimak_cse_tb.sv", "tb/bank_skip_checks.sv"]
+files = ["tb/ahb_master.sv", "tb/stream_checker.sv", "tb/ahb_checker.sv", "tb/unimak_cse_tb.sv", "tb/bank_skip_checks.sv",
+         "tb/curve_skip_checks.sv"]
 plusargs = [
   "+test=workload",
   "+test=backpressure +seed=1",
