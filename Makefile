@@ -35,6 +35,7 @@ include flow/backend.mk
 include scripts/checks.mk
 include flow/handoff.mk
 include scripts/power.mk
+include scripts/max_power.mk
 include scripts/skip.mk
 
 # FLOW CHECKS AT GLOBAL PLACEMENT
