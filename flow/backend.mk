@@ -16,24 +16,40 @@ BACKEND_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bis
 # The fanout limit of 8 binds the clock leaves too. Buffers 200 um apart gave 0.35 ns less insertion delay than 100 um
 # and 240 fewer hold buffers at the same slack.
 CTS_CLUSTER_SIZE ?= 8
-CTS_CLUSTER_DIAMETER ?= 60
+CTS_CLUSTER_DIAMETER ?= 150
 CTS_BUF_DISTANCE ?= 200
 # Left to choose, the tree builder took sg13g2_buf_16 for every level: 1,220 tree buffers of 55,300 um2 in the run of
-# commit d8a0cf4, half of what the back end added. Leaves drive at most eight flops and take buf_4, the levels buf_8.
+# commit d8a0cf4, half of what the back end added. Its own leaves drive gates and stand-ins and take buf_4, the levels
+# buf_8.
 CTS_BUFFERS ?= sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 CTS_ROOT_BUFFER ?= sg13g2_buf_8
 CTS_TREE_BUFFER ?= sg13g2_buf_8
 CTS_SINK_BUFFER ?= sg13g2_buf_4
-# Register clock pins over 0.10 ns of estimated slew at the slow corner get a leaf buffer beside them. The estimate
-# read 238 ps where the routed layout gave 363 ps at the typical corner, against the specification's 150 ps.
-CLOCK_SINK_SLEW ?= 0.10
+# Register leaves are built ahead of the tree builder. A leaf starts as buf_2, which costs half the energy of a buf_4
+# per edge, and is sized up only while a sink is over CLOCK_SINK_SLEW. A gate drives the leaves within
+# CLOCK_GATE_DIAMETER (width plus height, um) of each other, and each further group of its leaves gets a copy of the
+# gate. A gate output still over CLOCK_TREE_SLEW gets a buf_8 beside it.
+CLOCK_LEAF_BUFFERS ?= sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+CLOCK_LEAF_DIAMETER ?= 300
+CLOCK_GATE_DIAMETER ?= 300
+CLOCK_STANDIN_BUFFER ?= sg13g2_buf_2
+CLOCK_TREE_SLEW ?= 0.45
+# The sign-off holds register clock pins to 150 ps at the typical corner. The leaf drivers' slew is 1.5 to 1.6 times
+# larger at the slow corner (0.175 against 0.110 ns on the tree), so the bar is about 0.23 ns there. Leaves are built to
+# 0.18 ns on the placement estimate, which the extracted 1.0.1 leaves matched within 13% on nine pins in ten, and the
+# ECO judges the extracted wires at 0.20 ns. A slower edge costs little setup: at 0.18 ns against 0.10 ns
+# sg13g2_sdfrbp_1 gains 0.035 ns of clock-to-output and loses 0.028 ns of setup time (slow Liberty).
+CLOCK_SINK_SLEW ?= 0.18
 CLOCK_LEAF_RADIUS ?= 50
 # An SRAM clock pin leads its earliest address or write-data register by this much (ns), taken from a tree net
-# within the reach (um).
+# within the reach (um). Without delay chains ahead of the gates, the nets early enough lie farther off than 400 um.
 SRAM_CLOCK_LEAD ?= 0.8
-SRAM_CLOCK_REACH ?= 400
-# The ECO judges clock pins again on the extracted wires, at the slow corner.
-ECO_CLOCK_SINK_SLEW ?= 0.15
+SRAM_CLOCK_REACH ?= 600
+# A leaf whose port registers lead the mean clock arrival by more than this (ns, slow corner, placement estimate) is
+# held back by a buffer. The sign-off allows 0.5 ns either way, and the 1.0.1 tree's port registers spread from 0.32 ns
+# at global routing to 0.50 ns at sign-off.
+CLOCK_PORT_EARLY ?= 0.20
+ECO_CLOCK_SINK_SLEW ?= 0.20
 SETUP_SLACK_MARGIN ?= 0.0
 ECO_SETUP_MARGIN ?= 0.1
 
@@ -79,6 +95,12 @@ BACKEND_ENV = \
 	CTS_SINK_BUFFER=$(CTS_SINK_BUFFER) \
 	CLOCK_TREE_BUFFER=$(CTS_TREE_BUFFER) \
 	CLOCK_LEAF_BUFFER=$(CTS_SINK_BUFFER) \
+	CLOCK_LEAF_BUFFERS="$(CLOCK_LEAF_BUFFERS)" \
+	CLOCK_LEAF_DIAMETER=$(CLOCK_LEAF_DIAMETER) \
+	CLOCK_GATE_DIAMETER=$(CLOCK_GATE_DIAMETER) \
+	CLOCK_STANDIN_BUFFER=$(CLOCK_STANDIN_BUFFER) \
+	CLOCK_TREE_SLEW=$(CLOCK_TREE_SLEW) \
+	CLOCK_PORT_EARLY=$(CLOCK_PORT_EARLY) \
 	CLOCK_SINK_SLEW=$(CLOCK_SINK_SLEW) \
 	CLOCK_LEAF_RADIUS=$(CLOCK_LEAF_RADIUS) \
 	ECO_CLOCK_SINK_SLEW=$(ECO_CLOCK_SINK_SLEW) \

@@ -68,10 +68,10 @@ proc worst_clock_sink_slew {} {
 }
 
 # CLOCK LEAVES
-# The tree builder clusters only nets of more than 200 sinks, so the free-running register tree and the spare flops
-# hang on leaves up to 300 um across, and their routed wires gave up to 360 ps of slew at the typical corner. Register
-# clock pins whose estimated slew is over the limit get a buffer of their own beside them, shared with the late pins
-# of the same net within the given radius. The estimate reads about two thirds of the routed slew, hence the margin.
+# Register clock pins whose slew is over the limit get a buffer of their own beside them, shared with the late pins of
+# the same net within the given radius. The tree stage uses it behind its own leaves, and the ECO on the extracted
+# wires. Only register clock pins count: antenna diodes on a routed clock net read the net's far-end slew, and in
+# release 1.0.1 the ECO gave seven of them a leaf buffer that drove nothing but the diode.
 proc repair_clock_leaves {limit radius buffer_cell {prefix clock_leaf}} {
     set radius_dbu [ord::microns_to_dbu $radius]
     set added 0
@@ -82,7 +82,7 @@ proc repair_clock_leaves {limit radius buffer_cell {prefix clock_leaf}} {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal] || [clock_cell [$iterm getInst]] || [[$iterm getInst] isBlock]} continue
             set pin [sta_pin $iterm]
-            if {$pin eq "" || [pin_slew $pin] <= $limit} continue
+            if {$pin eq "" || ![get_property $pin is_register_clock] || [pin_slew $pin] <= $limit} continue
             lappend late $iterm
         }
         while {[llength $late]} {

@@ -70,8 +70,213 @@ foreach inst [macro_instances] {
     }
 }
 puts "SRAM clock pins taken off the tree: [llength $sram_clocks]"
+# Taking the pins off changed a net behind the estimator's back, and it refuses the buffers below (EST-0104) until it
+# estimates again
+estimate_parasitics -placement
+
+source [file dirname [info script]]/clock_repair.tcl
+
+# REGISTER CLOCK LEAVES
+# Every register hangs on a leaf buffer of at most eight sinks (Liberty's fanout limit) within the leaf diameter,
+# placed at its sinks' centroid, and every leaf hangs directly on a clock gate or, for the ungated registers, on a
+# stand-in buffer. The tree builder then reaches only the gates and stand-ins, which it balances as plain sinks, so no
+# gate gets a tree of its own and no delay chain is needed ahead of a gate.
+set fanout_limit 8
+
+proc group_diameter {group} {
+    set xs [lmap item $group {lindex $item 1}]
+    set ys [lmap item $group {lindex $item 2}]
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Splits items {iterm x y} into groups of at most fanout_limit within the diameter (dbu, width plus height). Each cut
+# is across the longer side, at its widest gap among the cuts that leave both halves a whole number of full groups.
+proc split_groups {items diameter} {
+    set total [llength $items]
+    if {$total <= $::fanout_limit && [group_diameter $items] <= $diameter} { return [list $items] }
+    set count [expr {max(2, ($total + $::fanout_limit - 1) / $::fanout_limit)}]
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $items]
+    set first_count [expr {$count / 2}]
+    set low [expr {max(1, $total - $::fanout_limit * ($count - $first_count))}]
+    set high [expr {min($total - 1, $::fanout_limit * $first_count)}]
+    set balanced [expr {min($high, max($low, round(double($total) * $first_count / $count)))}]
+    set cut $balanced
+    set widest -1
+    for {set index $low} {$index <= $high} {incr index} {
+        set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+        if {$gap > $widest || ($gap == $widest && abs($index - $balanced) < abs($cut - $balanced))} {
+            set widest $gap
+            set cut $index
+        }
+    }
+    return [concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $diameter] \
+        [split_groups [lrange $sorted $cut end] $diameter]]
+}
+
+# One buffer per group on net, at the group's centroid. Returns the new buffers' inputs as items.
+proc buffer_groups {net items diameter buffer_cell prefix} {
+    set groups [split_groups $items [ord::microns_to_dbu $diameter]]
+    set inputs {}
+    foreach group $groups {
+        set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $buffer_cell -net [$net getName] \
+            -load_pins [lmap item $group {sta_pin [lindex $item 0]}] \
+            -location [centroid_microns [lmap item $group {lindex $item 0}]] \
+            -buffer_name ${prefix}_buffer -net_name ${prefix}_net]]
+        incr ::leaf_buffers
+        lappend ::built_nets [[$buffer getFirstOutput] getNet]
+        set input [$buffer findITerm A]
+        lappend inputs [list $input {*}[iterm_location $input]]
+    }
+    return $inputs
+}
+
+# A copy of gate on the same inputs, at the centroid of the loads that it takes over on a net of its own
+proc clone_gate {gate loads} {
+    set name [$gate getName]_clone_$::gate_clones
+    incr ::gate_clones
+    set clone [odb::dbInst_create $::block [$gate getMaster] $name 0 [$gate getModule]]
+    foreach iterm [$gate getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL"} continue
+        set copy [$clone findITerm [[$iterm getMTerm] getName]]
+        $copy connect $net
+        if {[$iterm getModNet] ne "NULL"} { $copy connect [$iterm getModNet] }
+    }
+    set net [odb::dbNet_create $::block ${name}_net]
+    $net setSigType CLOCK
+    [$clone getFirstOutput] connect $net
+    foreach load $loads {
+        $load disconnect
+        $load connect $net
+    }
+    lassign [centroid_microns $loads] x y
+    $clone setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $clone setPlacementStatus PLACED
+    return $clone
+}
+
+set leaf_buffers 0
+set gate_clones 0
+set built_nets {}
+set leaf_cells $::env(CLOCK_LEAF_BUFFERS)
+set gate_diameter [ord::microns_to_dbu $::env(CLOCK_GATE_DIAMETER)]
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} { lappend gates $inst }
+}
+foreach gate $gates {
+    set net [[$gate getFirstOutput] getNet]
+    if {$net eq "NULL"} continue
+    lappend built_nets $net
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend sinks [list $iterm {*}[iterm_location $iterm]] }
+    }
+    if {![llength $sinks]} continue
+    set leaves [buffer_groups $net $sinks $::env(CLOCK_LEAF_DIAMETER) [lindex $leaf_cells 0] gate_leaf]
+
+    # Where the leaves do not fit under one gate, by count or by reach, each further group of leaves gets a copy of
+    # the gate beside it. The copy's clock pin costs energy on every edge, even while the gate is closed. On a gate
+    # that stays open it costs less than the branch or driver buffer and the long gated wire that it saves, and every
+    # gated register stays one leaf below its gate.
+    set groups [split_groups $leaves $gate_diameter]
+    foreach group [lrange $groups 1 end] {
+        set clone [clone_gate $gate [lmap item $group {lindex $item 0}]]
+        lappend gates $clone
+        lappend built_nets [[$clone getFirstOutput] getNet]
+    }
+
+    # The placer put each gate beside its enable logic, up to 850 um from its registers' centroid (crossbar/gate_slot),
+    # so the gate moves to the centroid of its own leaves and the ungated tree reaches it there.
+    lassign [centroid_microns [lmap item [lindex $groups 0] {lindex $item 0}]] x y
+    $gate setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+}
+
+# Registers on a clock root that also feeds gates get leaves of their own below a stand-in buffer per group, which
+# takes the place of the gate and keeps them at the gated registers' latency (pclk_regs joined the port registers
+# 0.67 ns ahead of the gated ones without it).
+set standins 0
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        set bterm [$block findBTerm [get_full_name $source]]
+        if {$bterm eq "NULL"} continue
+        set net [$bterm getNet]
+        set sinks {}
+        set gated 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[clock_cell [$iterm getInst]]} { incr gated; continue }
+            lappend sinks [list $iterm {*}[iterm_location $iterm]]
+        }
+        if {!$gated || ![llength $sinks]} continue
+        set leaves [buffer_groups $net $sinks $::env(CLOCK_LEAF_DIAMETER) [lindex $leaf_cells 0] ungated_leaf]
+        foreach group [split_groups $leaves $gate_diameter] {
+            set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $::env(CLOCK_STANDIN_BUFFER) \
+                -net [$net getName] -load_pins [lmap item $group {sta_pin [lindex $item 0]}] \
+                -location [centroid_microns [lmap item $group {lindex $item 0}]] \
+                -buffer_name ungated_root_buffer -net_name ungated_root_net]]
+            # The tree builder leaves a root net alone once a buffer of its own kind is on it, so the stand-in is
+            # marked as part of the netlist and the builder takes it for a sink.
+            $buffer setSourceType NETLIST
+            lappend built_nets [[$buffer getFirstOutput] getNet]
+            incr standins
+        }
+    }
+}
+puts "clock gates: [llength $gates], $leaf_buffers leaf buffers, $gate_clones gate copies, $standins stand-ins"
+
+# Leaves start at the smallest buffer and take the next larger one while a sink is over the slew limit. A gate whose
+# own output is still over the tree limit gets a buffer beside it for all its loads. Clock slews read zero while the
+# clocks are ideal.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+for {set round 1} {$round <= 2} {incr round} {
+    set resized 0
+    foreach net $built_nets {
+        set driver [$net getFirstOutput]
+        set master [[$driver getInst] getMaster]
+        set index [lsearch -exact $leaf_cells [$master getName]]
+        if {$index < 0 || $index == [llength $leaf_cells] - 1} continue
+        set worst 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { set worst [expr {max($worst, [pin_slew [sta_pin $iterm]])}] }
+        }
+        if {$worst <= $::env(CLOCK_SINK_SLEW)} continue
+        [$driver getInst] swapMaster [[ord::get_db] findMaster [lindex $leaf_cells [expr {$index + 1}]]]
+        incr resized
+    }
+    estimate_parasitics -placement
+    puts "clock leaves resized in round $round: $resized"
+}
+set gate_drivers 0
+foreach gate $gates {
+    set output [$gate getFirstOutput]
+    if {[pin_slew [sta_pin $output]] <= $::env(CLOCK_TREE_SLEW)} continue
+    set net [$output getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [sta_pin $iterm] }
+    }
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $::env(CLOCK_TREE_BUFFER) -net [$net getName] \
+        -load_pins $loads -location [centroid_microns [list $output]] \
+        -buffer_name gate_driver_buffer -net_name gate_driver_net]]
+    lappend built_nets [[$buffer getFirstOutput] getNet]
+    incr gate_drivers
+}
+estimate_parasitics -placement
+puts "clock gates given a driver: $gate_drivers"
 
 # CLOCK TREE
+# The nets built above are left to themselves. Without insertion delays the builder takes gates and stand-ins as plain
+# sinks and adds no delay buffers. With them it balanced every gated branch by a delay chain ahead of its gate (87
+# delay buffers at the tree stage of release 1.0.1). Dummy loads are left out as well, because they only evened the
+# load of sibling buffers and drew power on every edge.
+foreach net $built_nets { cts::set_skip_clock_nets $net }
 repair_clock_inverters
 clock_tree_synthesis \
     -sink_clustering_enable \
@@ -82,6 +287,8 @@ clock_tree_synthesis \
     -root_buf $::env(CTS_ROOT_BUFFER) \
     -tree_buf $::env(CTS_TREE_BUFFER) \
     -sink_clustering_buffer $::env(CTS_SINK_BUFFER) \
+    -no_insertion_delay \
+    -dont_use_dummy_load \
     -repair_clock_nets
 report_cts -out_file $::env(REPORT_DIR)/4_cts_tree.rpt
 
@@ -100,7 +307,6 @@ proc tree_leaves {root} {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             if {[library_buffer [[$inst getMaster] getName]]} {
-                # The tree builder's dummy loads (clkload*) drive nothing
                 set output [[$inst findITerm X] getNet]
                 if {$output ne "NULL"} { lappend queue $output }
             } else {
@@ -141,8 +347,6 @@ foreach entry $sram_clocks {
 read_func_sdc
 estimate_parasitics -placement
 report_corners 4_0_tree $corners
-
-source [file dirname [info script]]/clock_repair.tcl
 
 set clock_leaf_buffers 0
 set clock_fanout_buffers 0
@@ -262,6 +466,35 @@ foreach entry $sram_clocks {
         [arrival_range $read] [arrival_range $launch]]
 }
 report_corners 4_2_sram_clocks $corners
+
+# EARLY PORT REGISTERS
+# Port budgets count from the mean clock arrival at the registers. The route stage pulls late port registers in, and
+# here a leaf whose port registers run ahead of the mean by more than CLOCK_PORT_EARLY gets a buffer in front of it,
+# which holds back that leaf's sinks alone. A gate or stand-in with a light load sends its leaves early (the enable
+# registers of bank 1 ran 0.34 ns ahead).
+set port_delays {}
+foreach clock [all_clocks] {
+    set mean [mean_register_arrival $clock]
+    set clock_pins {}
+    foreach pin [all_registers -clock $clock -clock_pins] { dict set clock_pins [get_full_name $pin] 1 }
+    foreach cell [port_registers] {
+        set pin [register_clock_pin $cell]
+        if {$pin eq "" || ![dict exists $clock_pins [get_full_name $pin]]} continue
+        if {$mean - [get_property $pin arrival_max_rise] <= $::env(CLOCK_PORT_EARLY)} continue
+        set leaf [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+        if {$leaf eq "NULL" || ![library_buffer [[[$leaf getInst] getMaster] getName]]} continue
+        set leaf [$leaf getInst]
+        if {[dict exists $port_delays [$leaf getName]]} continue
+        dict set port_delays [$leaf getName] 1
+        set input [$leaf findITerm A]
+        insert_buffer -buffer_cell $::env(CLOCK_STANDIN_BUFFER) -net [[$input getNet] getName] \
+            -load_pins [sta_pin $input] -location [centroid_microns [list $input]] \
+            -buffer_name port_delay_buffer -net_name port_delay_net
+    }
+}
+estimate_parasitics -placement
+puts "leaves held back for early port registers: [dict size $port_delays]"
+report_corners 4_3_port_registers $corners
 
 repair_timing \
     -setup_margin $::env(SETUP_SLACK_MARGIN) \
