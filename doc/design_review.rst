@@ -263,14 +263,14 @@ worked against the kit's Liberty. Three faults were shown.
        leaf, because a clone's clock pin spends 0.015 pJ per cycle even
        while closed.
      - medium
-     - None in release 1.0.1, which keeps the 1.0 tree. The power recovery
-       work must build a leaf as a gate followed by one sg13g2_buf_4 for 16
-       to 24 sinks, and clone a gate only where its registers span more than
-       one cluster, each clone justified by the energy it removes.
-     - Waits for the power recovery work (leaf slew at the slow corner from
-       the tree stage, and clock power by class before and after).
-       ``runs/12_streaming_power.rst`` gives the clock power by class
-       before.
+     - Release 1.1 drives every leaf of at most eight sinks from a
+       sg13g2_buf_2 that is sized up only over 0.18 ns, each leaf directly
+       on its gate, and copies a gate only where its leaves do not fit under
+       one (rows 31 and 32 correct the plan's 16 to 24 sink leaf and its
+       0.25 to 0.30 ns slew).
+     - Tree stage of release 1.1 (worst register clock-pin slew 0.175 ns at
+       the slow corner on the 1.0.1 placement) and clock power by class
+       before and after in run record 14.
    * - 17
      - An enable that only saves power, tied high, restores the 1.0 logic,
        so its mutant changes no output and survives every bench run that
@@ -281,5 +281,191 @@ worked against the kit's Liberty. Three faults were shown.
        must put the checks that kill such mutants in a new bench file bound
        to the design (for example an assertion that MEN stays low in a cycle
        with no pixel to read), and leave the locked files as they are.
-     - Waits for the power recovery work (a mutant run with the new file,
-       and any survivor listed with its reason).
+     - Row 30: the sign-off refuses a bind in the design's bench, so the
+       bound checks run in a second bench. In the mutant run of commit
+       6844cc4 the one power-only mutant drawn in the new logic (90) was set
+       aside by the command as a change of reads that no output uses, and the
+       second bench fails on it when it is applied by hand.
+
+Review of the release 1.1 power recovery
+----------------------------------------
+
+The plan for release 1.1 was reviewed before its RTL was written, and four
+faults were shown (rows 18 to 21). Once the read skip stood in the
+specification, a reviewer who had no part in it read only the requirements
+and the changed specification and worked streams with and without holds,
+bubbles, presetn, ENABLE, table accesses, test mode and the A1 stepping
+through it. That review showed eight faults (rows 22 to 29). Rows 30 to 32
+came up while the change was built.
+
+.. list-table:: Release 1.1 review
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run that covers it
+   * - 18
+     - Three pixels of one grid cell with fraction orders C>M>Y>K,
+       M>C>Y>K and C>M>Y>K give bank 1 the words w, w', w. A reference set
+       by each read still holds w when the third pixel is compared, because
+       the second pixel's read happens one edge later. The third pixel
+       skips and its read register keeps the data of w'. All six inks of the
+       third pixel are wrong, and the curve tables fail the same way.
+     - high
+     - The reference is the previous pixel in the stream. The address
+       register at the pins is loaded by every valid pixel that enters the
+       address stage, read or skipped, and never in a held cycle.
+     - ``tb/bank_skip_checks.sv`` and ``tb/curve_skip_checks.sv`` (cover
+       points ``repeat_back_to_back``, ``repeat_with_hold`` and their curve
+       twins, all reached) with the scoreboard on every ink. A copy whose
+       reference is loaded by reads fails 8 of the 11 runs of the design's
+       own bench and 9 or 10 with the bound checks.
+   * - 19
+     - A maximum streaming power estimated from the workload keeps the
+       workload's data activity. On noise the 300 read-data bits, the slot
+       bits and the multiplier operands change on every pixel instead of
+       about one in five, so the read and slot registers alone add about
+       1.7 mW, before the crossbar and the multipliers, and the chip would
+       size its grid below the block's draw.
+     - medium
+     - The maximum streaming power is measured on the final database with
+       the activity of a sustained noise stream and of every channel
+       alternating between 0 and 255 (``tb/power_streams_tb.sv``,
+       ``make max-power``), by the same kind of analysis as the sign-off's.
+     - ``make max-power`` on the final database of release 1.1 (run
+       record 14), and on that of release 1.0.1 (run record 13).
+   * - 20
+     - The slot-stage fraction copies have the same inputs, clock and
+       enable, so synthesis merges them, and the netlist returns to the
+       1.0.1 fanout (122 fF on the flop and 141 fF on a sg13g2_buf_1).
+     - medium
+     - Each copy carries a keep attribute, and the synthesized netlist is
+       checked for the number of copies.
+     - ``make check-fraction-copies`` (72 fraction flops in two copies; it
+       refuses the 1.0.1 netlist with 36), and the worst setup path of the
+       routed database before the ECO (run record 14).
+   * - 21
+     - The power table of the plan summed to 83.80 mW, not 83.29 mW, the
+       read registers closed on a skip save about 0.6 mW rather than 1 mW,
+       and the skip and copy flops cost about 0.25 mW.
+     - low
+     - Table corrected. About 45 mW is expected, so the 50 mW goal stands.
+     - Breakdown by class before and after (``make power-breakdown``, run
+       record 14).
+   * - 22
+     - The Pipeline section said each curve SRAM samples its address at
+       edge 1. Read that way, a reference loaded when a pixel enters edge 1
+       is one pixel late, and on a channel sequence a, b, a the third pixel
+       skips with the data of b.
+     - medium
+     - Wording. The address registers at the curve pins load at edge 1 and
+       the tables sample them at edge 2, so the reference is compared with
+       the input register ahead of edge 1 and holds the previous pixel's
+       value. The Pipeline section now says so.
+     - ``tb/curve_skip_checks.sv`` (``curve_repeat_back_to_back``,
+       ``curve_repeat_with_hold``). A copy whose curve reference is loaded
+       by reads fails 10 runs of the second bench.
+   * - 23
+     - The specification gave no load edge for the address and array skip
+       flags. Loaded at every edge, a held pixel's flag is reloaded with the
+       next pixel's compare, and a pixel whose word differs is neither read
+       nor captured.
+     - high
+     - The address skip loads only where the address stage advances and the
+       array skip where the array stage advances, as built. The table of
+       Read skip says so.
+     - ``repeat_with_hold`` cover points of both checkers. A copy whose held
+       pixel takes the live compare fails 6 runs of the design's own bench.
+   * - 24
+     - Scan shift can leave last-valid at 1. With no capture edge before
+       func mode, the first pixel whose word equals the scanned address
+       skips and takes scanned data.
+     - medium
+     - presetn must be asserted and the tables loaded again after test mode,
+       because every register holds scan data. The clear of last-valid wins
+       over its set.
+     - Stated in Read skip and Scan and test mode. No run leaves test mode
+       without a presetn; the gap is listed in ``tb/skip_checks.rst``.
+   * - 25
+     - The operating power depends on the image. A noise page reads every
+       bank on every pixel, which is 39.6 mW of bank reads against about
+       7.9 mW on the workload, so an IR drop judged at the workload power
+       is no bound.
+     - medium
+     - The maximum streaming power and its static IR drop are measured apart
+       from the workload figure, and the integration notes give both.
+     - ``make max-power`` on the final database of release 1.1 (run
+       record 14), and on that of release 1.0.1 (run record 13).
+   * - 26
+     - The Clocks section gave 3,474 pclk flops, which is not 3,595 less the
+       123 of hclk, and predates the 52 flops that release 1.1 adds.
+     - low
+     - The section is written again from the release 1.1 flow run.
+     - Flow run of release 1.1 (run record 14).
+   * - 27
+     - "The first pixel after ENABLE was 0 reads every bank" fails for a
+       pixel that was in flight and held while ENABLE was 0. It enters after
+       ENABLE is set again, reads and sets last-valid, and the next pixel may
+       skip against it. The data is right, but a check written from the
+       sentence fails.
+     - medium
+     - The rule is stated per pixel entering the address stage after an
+       edge at which ENABLE was 0.
+     - ``first_after_enable`` and ``equal_after_enable`` of both checkers.
+   * - 28
+     - The Resets table did not list the last-valid flags among what prst_n
+       clears.
+     - low
+     - Table completed.
+     - Specification only.
+   * - 29
+     - A shift can load a bank's MEN and WEN flops with 1, and the capture
+       edge then writes scanned data at a scanned address. The
+       specification kept the tables over resets but said nothing of test
+       mode.
+     - medium
+     - Older than release 1.1. The tables are loaded again after any test
+       mode session, as the specification now states.
+     - Specification only. No bench run writes the tables in test mode.
+   * - 30
+     - The sign-off command refuses a bind in the design's own bench
+       (``bench/inside`` in its design check), and its mutant runs simulate
+       a flattened copy with no node_banks or in_curve instance. A bound
+       checker in the bench's file list can therefore run nowhere, and none
+       can kill a power-only mutant in the mutant check. Mutant 90 of the
+       draw on commit 6844cc4 (``vertex_valid & ~vertex_skip`` stuck at 1 in
+       bank 0's read enable) survives there.
+     - medium
+     - The bound checkers run in a second bench of the same top with the same
+       eleven runs (``[[extra_bench]]``), which the coverage check runs on
+       the RTL and which fails on an assertion. The second bench does not
+       count at a release. The mutant check still passes at its bars.
+     - Mutant 90 applied by hand to a copy of the RTL fails all 11 runs of
+       the second bench. The survivor is listed in run record 14.
+   * - 31
+     - The plan's leaf of one clock gate and one sg13g2_buf_4 for 16 to 24
+       sinks breaks the kit's Liberty fanout limit (default_max_fanout 8),
+       which the sign-off's electrical check applies to clock nets too. Bank
+       0's 64 capture registers built that way on the 1.0.1 placement gave
+       leaves of 22, 21 and 21 sinks at 0.20 to 0.22 ns of slew, and
+       report_check_types gave fanout 22 against the limit of 8 (slack -14).
+     - medium
+     - A leaf drives at most eight sinks. The gate drives its leaves
+       directly, and the larger clusters come from leaves of up to 300 um
+       with the gate at their centroid.
+     - The electrical check of the release 1.1 sign-off (run record 14).
+   * - 32
+     - The plan's sink slew of 0.25 to 0.30 ns at the slow corner reads
+       about 0.165 to 0.195 ns at the typical corner at the same load, over
+       the sign-off's 150 ps limit on clock pins at the typical corner, so the
+       clocks check would fail. The plan's check of the slew covered setup
+       only.
+     - medium
+     - Leaves are built to 0.18 ns at the slow corner on the placement
+       estimate, about 0.115 ns at the typical corner, and the ECO judges the
+       extracted wires at 0.20 ns. At 0.18 ns against 0.10 ns the setup cost
+       is 0.007 ns per path (slow Liberty).
+     - The clocks check of the release 1.1 sign-off (run record 14).

@@ -721,8 +721,8 @@ Clocks
      - 40 ns
      - 0.26 ns
      - 50 ps
-     - 3,474 flops, 111 clock gates, nine SRAM clock pins, and the spare
-       flops
+     - 3,526 flops, 112 clock gates, nine SRAM clock pins, and the 139
+       spare flops
    * - hclk
      - 10.0 ns
      - 40 ns
@@ -731,10 +731,12 @@ Clocks
      - 123 flops
 
 The flop counts come from the synthesis and scan chain report of the flow run
-at 9 knots (3,595 flops in all, 123 of them on the hclk chain). There is one
-clock gate for each knot word (54) and for CTRL and LIMIT, four in the request,
-staging, table and response logic of ``cfg_regs``, and 51 on the pipeline
-stages and the SRAM pin and table registers. The early estimate of 25 to 60
+of commit d489c16 at 9 knots (3,649 flops in all, 123 of them on the hclk
+chain). There is one clock gate for each knot word (54) and for CTRL and
+LIMIT, four in the request, staging, table and response logic of
+``cfg_regs``, and 52 on the pipeline stages and the SRAM pin and table
+registers. The layout copies some gates beside their registers (see Clock
+trees), and the copies are not counted here. The early estimate of 25 to 60
 gates assumed no gate per configuration word.
 
 The two clocks are asynchronous. Each SRAM clock pin is clocked ahead of its
@@ -903,8 +905,8 @@ Scan and test mode
 Every flop becomes sg13g2_sdfrbp_1 in full scan. The 17 chains are split by
 domain, 16 on pclk and 1 on hclk, so no lockup latch is needed. A chain holds
 at most 250 flops, so the 16 pclk chains hold up to 4,000 flops. In the flow
-run at 9 knots they hold 225 or 226 flops each, 3,606 in all with the spare
-flops, and the hclk chain holds 123. No chain ends on the first stage of a
+run of commit d489c16 at 9 knots they hold 229 or 230 flops each, 3,665 in
+all with the spare flops, and the hclk chain holds 123. No chain ends on the first stage of a
 synchronizer. Shift runs at 40 ns on both clocks, so loading a chain of 250
 flops takes 10 us.
 
@@ -1109,19 +1111,35 @@ and only the registered copies are spread over the die.
 Clock trees
 -----------
 
-pclk and hclk enter on the north edge over the east region. The pclk tree
-reaches the 3,474 flops, the 111 clock gates, the spare flops and the nine
-SRAM clock pins across the whole core. Each clock gate sits with the stage
-registers it drives. Each SRAM clock pin is taken, through a buffer beside
-the pin, from a net of its own tree within 400 um that arrives at least
-0.8 ns ahead of the SRAM's earliest address or write-data register, or from
-the earliest such net where none is that early. The SRAM hold times are long (A_DIN 0.98 ns and A_ADDR 0.69 ns at
-the slow corner), so the lead saves delay cells on every input, and the read
-gains the same time, while the inputs keep several nanoseconds of setup slack.
-The tree uses sg13g2_buf_4 at the leaves and sg13g2_buf_8 above them. The hclk tree
-is small and stays in the north-east corner with its 123 flops. Where the
-constraints limit the slew on clock paths, the tree is built to meet the
-limit at the slow corner.
+pclk and hclk enter on the north edge over the east region. Every register
+hangs on a leaf buffer that drives at most eight clock pins, the fanout limit
+of the kit's Liberty, within 300 um (width plus height). A leaf starts as
+sg13g2_buf_2 and takes the next larger buffer only while one of its pins is
+over 0.18 ns of slew at the slow corner on the placement estimate, which
+keeps the extracted pins under the 150 ps limit at the typical corner. Each
+leaf hangs directly on its clock gate, and each gate sits at the centroid of
+its leaves. A gate whose leaves do not fit under one gate, by count or by
+reach, is copied beside each further group of leaves, so every gated register
+is one leaf below its gate. Ungated registers hang on stand-in buffers in the
+place of a gate, so they reach the same depth. The tree above the gates and
+stand-ins is built by the tree builder with sg13g2_buf_4 and sg13g2_buf_8,
+without insertion-delay chains and without dummy loads.
+
+Port budgets count from the mean clock arrival at the registers, so a leaf
+whose port registers run more than 0.20 ns ahead of the mean gets one buffer
+in front of it, and late port registers get their gate moved up the tree
+before routing. Each SRAM clock pin is taken, through a buffer beside the
+pin, from a net of its own tree within 600 um that arrives at least 0.8 ns
+ahead of the SRAM's earliest address or write-data register, or from the
+earliest such net where none is that early. The SRAM hold times are long
+(A_DIN 0.98 ns and A_ADDR 0.69 ns at the slow corner), so the lead saves
+delay cells on every input, and the read gains the same time, while the
+inputs keep several nanoseconds of setup slack. The hclk tree is small and
+stays in the north-east corner with its 123 flops.
+
+The clock-pin slew costs little setup. From the slow Liberty,
+sg13g2_sdfrbp_1 gains 0.034 ns of clock-to-output and loses 0.027 ns of setup
+time at 0.18 ns of clock slew against 0.10 ns, 0.007 ns in all.
 
 Power grid
 ----------
