@@ -433,16 +433,38 @@ proc route_round {round} {
     unsuppress_message ODB 62
 }
 
+# Nets that break the antenna rule anywhere in the block, from check_antennas' report
+proc antenna_violations {round} {
+    set file $::env(REPORT_DIR)/a1_eco_antennas_round$round.rpt
+    set count [check_antennas -report_file $file]
+    if {$count == 0} { return {} }
+    set handle [open $file]
+    set names [regexp -all -inline -line {^Net: (.*)$} [read $handle]]
+    close $handle
+    set nets {}
+    foreach {line name} $names {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL"} { error "the antenna report names net $name, which the database does not hold" }
+        lappend nets $net
+    }
+    if {[llength $nets] != $count} { error "check_antennas counted $count nets and its report names [llength $nets]" }
+    return $nets
+}
+
 for {set round 1} {1} {incr round} {
     route_round $round
     set violating {}
-    dict for {name net} $::changed_nets {
-        if {[check_antennas -net $name] > 0} { lappend violating $net }
+    set collateral {}
+    foreach net [antenna_violations $round] {
+        if {[dict exists $::changed_nets [$net getName]]} { lappend violating $net } else { lappend collateral $net }
     }
-    if {[llength $violating] == 0} break
-    puts "round $round: antenna violations on [lmap net $violating {$net getName}]"
-    if {$round == 3} { error "antenna violations remain on changed nets after $round rounds" }
+    if {[llength $violating] == 0 && [llength $collateral] == 0} break
+    puts "round $round: antenna violations on [lmap net $violating {$net getName}],\
+        on unchanged nets that the router cut again [lmap net $collateral {$net getName}]"
+    if {$round == 3} { error "antenna violations remain after $round rounds" }
 
+    # A changed net's gates go to their next nearest spares. An unchanged net that the detailed router cut again
+    # beside the changed ones is routed again in the next round, since no diode may be added.
     global_route -start_incremental -allow_congestion
     set moved {}
     dict for {name role} $roles {
@@ -450,8 +472,11 @@ for {set round 1} {1} {incr round} {
             if {[$iterm getNet] in $violating && $name ni $moved} { lappend moved $name }
         }
     }
-    if {[llength $moved] == 0} { error "antenna violations on changed nets that no spare gate drives or loads" }
+    if {[llength $violating] > 0 && [llength $moved] == 0} {
+        error "antenna violations on changed nets that no spare gate drives or loads"
+    }
     foreach name $moved { refill_role $name }
+    foreach net $collateral { dict set ::round_nets [$net getName] $net }
 }
 if {![design_is_routed]} { error "unrouted nets remain after the A1 change" }
 
