@@ -34,8 +34,13 @@ proc repair_step {} {
     }
     report_corners ${eco_output}_before $corners
 
-    # Slew and capacitance are repaired on the extracted wires, which the global routes read short
+    # Slew and capacitance are repaired on the extracted wires, which the global routes read short. repair_design
+    # skips nets under case analysis, and the tree stage puts clock-gate copies on scan_en up to a few hundred um from
+    # their originals (41 scan-enable pins of gate copies at up to 4.38 ns of slew in the sign-off of d489c16), so the
+    # case on scan_en and test_mode is lifted while the repair runs.
+    unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design -slew_margin 10 -cap_margin 10 -verbose
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
     report_corners ${eco_output}_electrical $corners
 
     # Clock pins are judged again on the extracted wires, which the tree stage could only estimate: a pin over the
