@@ -222,6 +222,35 @@ for a 256x16 read) times one read per pixel to within 0.1%. Glitch power is
 not counted, because the activity comes from a simulation without cell
 delays.
 
+The workload's smooth gradients keep many signals quiet, so the figure above is
+not the most the block can draw. The maximum streaming power was measured on
+the same final database with the same kind of analysis (typical corner,
+extracted parasitics, func mode) and the activity of two further streams from
+``tb/power_streams_tb.sv``, 10,000 pixels each on tables of random node
+words: ``make max-power``, runs/13_max_power.rst.
+
+.. list-table:: Streaming power of release 1.0.1 (A0, typical corner, estimates)
+   :header-rows: 1
+
+   * - Stream
+     - Power
+     - Static IR drop, VDD and VSS (flow's grid analysis)
+   * - workload, the operating point
+     - 83.29 mW
+     - 0.12% and 0.13%
+   * - noise, every channel random
+     - 108.00 mW
+     - 0.26% and 0.15%
+   * - every channel alternating between 0 and 255
+     - 109.55 mW
+     - 0.21% and 0.13%
+
+The chip should budget its average power from the workload figure, and size
+its supply grid and package for the maximum streaming power, 109.6 mW per
+engine, because a page of noise or hard edges draws that for as long as it
+streams. Both figures rest on the typical corner, and glitch power is not
+counted.
+
 TopMetal1 covers 8.6% of the block's area in the A0 and A1 GDS of the release
 run of commit 0272dbb (runs/11_release.rst) (KLayout), the block carries no
 TopMetal1 fill, and the abstract blocks TopMetal1 for the chip. The global
