@@ -26,6 +26,7 @@ power-breakdown:
 	  --node-lib $(POWER_NODE_LIB) \
 	  --curve-lib $(POWER_CURVE_LIB) \
 	  --workload $(POWER_WORKLOAD) \
+	  --activity $(POWER_SIGNOFF_DIR)/activity/activity.tcl \
 	  --out $(POWER_REPORT_DIR)/power_breakdown.rst
 
 power-breakdown-selftest:

@@ -103,6 +103,34 @@ def read_report(path):
     return report, values
 
 
+ACTIVITY_LINE = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$')
+
+
+def read_enable_duties(path, names):
+    """Duty of A_MEN, A_REN and A_WEN of each SRAM instance, from the sign-off's activity annotation."""
+    if not os.path.isfile(path):
+        raise BreakdownError(f"{path} not found")
+    wanted = {}
+    for name in names:
+        for pin in ("A_MEN", "A_REN", "A_WEN"):
+            key = name.replace("[", "\\[").replace("]", "\\]").replace("/", ".") + "." + pin
+            wanted[key] = (name, pin)
+    duties = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            match = ACTIVITY_LINE.match(line.strip())
+            if not match:
+                if line.startswith("set \"::so::activity("):
+                    raise BreakdownError(f"{path}:{number}: cannot read {line.strip()[:80]!r}")
+                continue
+            if match.group(1) in wanted:
+                duties[wanted[match.group(1)]] = finite(match.group(3), f"{path}:{number}")
+    missing = [f"{name}/{pin}" for name, pin in wanted.values() if (name, pin) not in duties]
+    if missing:
+        raise BreakdownError(f"{path} has no activity for {', '.join(missing[:4])}")
+    return duties
+
+
 def liberty_block(text, start):
     opening = text.find("{", start)
     depth = 0
@@ -191,7 +219,7 @@ def share(value, total):
     return "0.0" if text == "-0.0" else text
 
 
-def breakdown(instances_path, classes_path, report_path, node_lib, curve_lib, workload):
+def breakdown(instances_path, classes_path, report_path, node_lib, curve_lib, workload, activity=None):
     instances = read_instances(instances_path)
     classes = read_classes(classes_path)
     report, figures = read_report(report_path)
@@ -351,6 +379,42 @@ def breakdown(instances_path, classes_path, report_path, node_lib, curve_lib, wo
                f"instance's total from the sign-off.")
     out.append("")
     out.append(rst_table(["Instance", "Read (pJ)", "Reads", "Expected (mW)", "Measured (mW)", "Ratio"], check))
+
+    # READS FROM THE ENABLE ACTIVITY
+    # With the read skip MEN and REN are one signal high in about a fifth of the cycles. A power analysis that prices
+    # the read arc by the product of their probabilities counts a fifth of the reads. MEN is high for one cycle per
+    # read, so its duty over the window gives the read count, and the read energy gives the power it stands for.
+    if activity is not None:
+        out.append("")
+        period = report["figures"].get("period_ns")
+        if isinstance(period, bool) or not isinstance(period, (int, float)) or not period > 0:
+            raise BreakdownError(f"{report_path}: figure period_ns is missing")
+        cycles = window / period
+        rows = []
+        corrected = figures["power_mw"]
+        for kind, master, library in (("sram_node", NODE_MASTER, node_lib), ("sram_curve", CURVE_MASTER, curve_lib)):
+            energy = read_energy(library)
+            names = sorted(name for name, value in classes.items() if value == kind)
+            duties = read_enable_duties(activity, names)
+            for name in names:
+                men, ren, wen = (duties[(name, pin)] for pin in ("A_MEN", "A_REN", "A_WEN"))
+                if abs(men - ren) > 1e-6 or wen > 1e-6:
+                    raise BreakdownError(f"{name}: MEN duty {men}, REN duty {ren} and WEN duty {wen} in the window, "
+                                         "where only reads are expected")
+                reads = men * cycles
+                read_power = energy * reads / window
+                measured = sum(instances[name][1:3]) * 1e3
+                corrected += read_power - measured
+                rows.append([f"``{name}``", f"{men:.4f}", f"{reads:.0f}", f"{read_power:.3f}", f"{measured:.3f}"])
+        out.append(f"SRAM reads from the enable activity (est., kit's typical SRAM Liberty only): reads are MEN's "
+                   f"duty times the {cycles:.0f} pclk cycles of the window, MEN and REN being equal and WEN low, and "
+                   f"their power is the read energy times the reads over the window. Measured is the instance's "
+                   f"internal and switching power from the sign-off.")
+        out.append("")
+        out.append(rst_table(["Instance", "MEN duty", "Reads", "Read power (mW)", "Measured (mW)"], rows))
+        out.append("")
+        out.append(f"Power with the SRAM reads priced from their counts (estimate): {corrected:.3f} mW, against the "
+                   f"sign-off's power_mw of {figures['power_mw']:.3f} mW.")
     return "\n".join(out) + "\n"
 
 
@@ -461,6 +525,7 @@ def main():
     parser.add_argument("--node-lib", default=os.path.join(SRAM_LIB, f"{NODE_MASTER}_typ_1p20V_25C.lib"))
     parser.add_argument("--curve-lib", default=os.path.join(SRAM_LIB, f"{CURVE_MASTER}_typ_1p20V_25C.lib"))
     parser.add_argument("--workload", default=os.path.join(HERE, "..", "tests", "cases", "workload"))
+    parser.add_argument("--activity", help="the sign-off's activity annotation, to count the SRAM reads")
     parser.add_argument("--out")
     parser.add_argument("--selftest", action="store_true")
     arguments = parser.parse_args()
@@ -468,7 +533,7 @@ def main():
         return selftest()
     try:
         text = breakdown(arguments.instances, arguments.classes, arguments.report, arguments.node_lib,
-                         arguments.curve_lib, os.path.normpath(arguments.workload))
+                         arguments.curve_lib, os.path.normpath(arguments.workload), arguments.activity)
     except BreakdownError as error:
         print(f"POWER BREAKDOWN FAIL: {error}")
         return 1
