@@ -119,6 +119,26 @@ puts "free spare gates: [dict map {master insts} $free_gates {llength $insts}]"
 # built as NOR4 + NOR4 -> NAND2. Scan data pins stay on the register's own net, so the chains shift as in A0.
 # A buffer or hold delay cell whose outputs reach only scan data pins belongs to the chain, so it stays on the
 # register's net too (hold8807 carried linear_ink[20] to a spare flop's scan input in the run of commit 9602349)
+# A buffer or hold delay cell on the register's net that feeds both a scan data pin and a functional pin stays on the
+# register's net for the scan pin, and its functional loads move to the zeroed value themselves (hold10000 carried
+# linear_ink[50] to output_stage/tail[50]/D and to tail[51]/SCD in the run of commit f64fbc6, and moving it broke
+# chain 2). Returns those functional loads, or an empty list for any other load.
+proc split_loads {iterm} {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} { return {} }
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} { return {} }
+    set scan 0
+    set functional {}
+    foreach load [[$output getNet] getITerms] {
+        if {$load eq $output} continue
+        if {[scan_only $load]} { incr scan } else { lappend functional $load }
+    }
+    if {$scan == 0} { return {} }
+    return $functional
+}
+
 proc scan_only {iterm} {
     if {[[$iterm getMTerm] getName] eq "SCD"} { return 1 }
     set inst [$iterm getInst]
@@ -149,6 +169,11 @@ for {set lane 0} {$lane < 6} {incr lane} {
         set bit_loads {}
         foreach iterm [[lindex $nets $bit] getITerms] {
             if {[$iterm getInst] eq [lindex $registers $bit] || [scan_only $iterm]} continue
+            set functional [split_loads $iterm]
+            if {[llength $functional] > 0} {
+                lappend bit_loads {*}$functional
+                continue
+            }
             lappend bit_loads $iterm
         }
         if {[llength $bit_loads] == 0} { error "lane $lane bit $bit has no load besides scan" }
