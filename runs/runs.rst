@@ -200,3 +200,23 @@ standard-cell area with spares, without macros.
      - 0
      - 742,287
      - 12
+   * - release 1.1 first build: read skip, fraction copies, tie sharing, tree for power
+     - d489c16
+     - routed, GDS, views; A0 sign-off failed electrical (gate-copy scan enables), A1 ECO stopped on an antenna violation
+     - -0.429 before ECO (flow), +0.163 after
+     - 0
+     - +0.084 (flow)
+     - 0
+     - 0
+     - not signed off
+     - 14
+   * - same clone, ECO electrical repair over scan_en, A1 ECO antenna rounds
+     - f64fbc6
+     - routed, GDS, views, A1 ECO, sign-off of both with --record
+     - +0.125
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 697,722
+     - 14

@@ -40,7 +40,33 @@ release 1.0.
   the views and the kit, and time every port path within 0.1 ps of the
   sign-off constraints.
 
-Still open, without a sign-off target behind it:
+### Release 1.1, in progress
+
+Release 1.1 lowers the streaming power under the 50 mW goal of the locked
+limits. A pixel skips every node bank and curve table read whose word equals
+the previous pixel's, the clock tree is built for power (leaves of at most
+eight registers on sg13g2_buf_2, each leaf directly on its clock gate, no
+delay chains or dummy loads), the slot-stage fractions stand in two copies,
+and ties share cells at placement. The first whole build of it (commit
+f64fbc6, `runs/14_power_recovery.rst`) gave `SIGNOFF PASS` on A0 (29 checks)
+with every own check passing, at 35.57 mW by the sign-off and 42.43 mW with
+the SRAM reads priced from their counts (`make power-breakdown`), against
+83.29 mW at 1.0.1. The clock network draws 6.29 mW (13.76 mW at 1.0.1), setup
+is +0.125 ns, hold +0.084 ns and port skew 0.439 ns. The maximum streaming
+power of that build is 101.88 mW (every channel alternating between 0 and
+255, `make max-power`, an estimate). Release 1.1 is not declared: its
+release run has not been made, and tb/pending holds one row.
+
+- The sign-off prices an SRAM read by the product of the MEN and REN
+  probabilities. With the read skip they are one signal high in a fifth of
+  the cycles, so the node bank reads come out five times too low and
+  power_mw reads 35.57 mW. `make power-breakdown` counts the reads from
+  MEN's activity and stands in (42.43 mW). The row in tb/pending says so.
+- The routed database before the ECO misses setup by 0.429 ns (goal 0.1 ns).
+  The worst path is now the crossbar's rotation select, decoded after
+  `banks/read_rotation` and fanned out to 300 multiplexer bits.
+
+Still open from release 1.0.1, without a sign-off target behind it:
 
 - The routed database misses setup before the ECO (-0.316 ns, TNS
   -6.55 ns), and three scripted ECO rounds bring it to +0.151 ns. The goal
@@ -125,7 +151,7 @@ failing test.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `unimak_cse` |
-| `tb/` | self-checking bench and its test plan |
+| `tb/` | self-checking bench and its test plan (locked), bound read-skip checks, power streams |
 | `model/` | bit-exact Python model, node-map check, vector generator |
 | `tests/cases/` | vectors written by `model/gen_cases.py` |
 | `constraints/` | SDC for the `func` and `shift` modes |
@@ -155,8 +181,11 @@ counts as signed off.
 | `make views` | A0 hand-off views in `build/views/a0` (GDS, LEF, Liberty per corner, Verilog, SPEF per corner, SDC per mode and corner, each read in a plain OpenSTA session) |
 | `make a1-bench` | A1 sources, then lock, design, bench, coverage and mutants on the A1 RTL |
 | `make a1-eco a1-views spare-map` | A1 as a metal-only ECO of A0's final database, its views in `build/views/a1`, the spare map of both |
-| `make power-breakdown` | the sign-off's A0 power by class, with the SRAM check against the Liberty |
+| `make power-breakdown` | the sign-off's A0 power by class, with the SRAM check against the Liberty and the reads counted from the enable activity |
+| `make max-power` | power and static IR drop of the final database on a noise stream and a stream alternating 0 and 255 (`tb/power_streams_tb.sv`) |
+| `make clock-tree-report` | tree cells, insertion delay, skew, clock-pin slew and port-register spread of the final database per corner |
+| `make skip-cover` | sums the cover points of the bound read-skip checks over the runs of `make ci` |
 | `make area-growth` | standard-cell area from placement to the final database, by the step that added each cell |
 | `make signoff` | every stage of A0 and A1 from a clean checkout, the sign-off command on both and the project's own checks on both |
 
-`.ci/run` installs what is missing and calls `make ci`. From a fresh clone of commit 7c11920 with an empty home folder it passed in 5 min 22 s.
+`.ci/run` installs what is missing and calls `make ci`. From a fresh clone of commit d489c16 with an empty home folder it passed in 6 min 49 s.
