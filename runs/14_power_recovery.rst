@@ -249,7 +249,7 @@ ns on the worst lane), against the 2.5 ns required.
     FOURSTATE RESET PASS: rtl 0 unknown of 396, netlist 0 unknown of 396
     SPARES PASS: spare area 3.44%, farthest cell 66.2 um
     TM2 PASS: no shape on TopMetal2
-    LAYERS_LINE
+    LAYERS PASS: 8 base layers identical (XOR empty); metal layers changed: Metal1 to Metal5, Via1 to Via4
 
 Before that fix the A1 sign-off had passed (30 checks) while the scan flush
 refused chain 2: the ECO had moved hold10000, which carried linear_ink[50] to

@@ -48,8 +48,8 @@ the previous pixel's, the clock tree is built for power (leaves of at most
 eight registers on sg13g2_buf_2, each leaf directly on its clock gate, no
 delay chains or dummy loads), the slot-stage fractions stand in two copies,
 and ties share cells at placement. The first whole build of it (commit
-f64fbc6, `runs/14_power_recovery.rst`) gave `SIGNOFF PASS` on A0 (29 checks)
-with every own check passing, at 35.57 mW by the sign-off and 42.43 mW with
+f64fbc6, with the A1 ECO of 5aed159, `runs/14_power_recovery.rst`) gave
+`SIGNOFF PASS` on A0 (29 checks) and A1 (30) with every own check passing, at 35.57 mW by the sign-off and 42.43 mW with
 the SRAM reads priced from their counts (`make power-breakdown`), against
 83.29 mW at 1.0.1. The clock network draws 6.29 mW (13.76 mW at 1.0.1), setup
 is +0.125 ns, hold +0.084 ns and port skew 0.439 ns. The maximum streaming
