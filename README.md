@@ -188,4 +188,4 @@ counts as signed off.
 | `make area-growth` | standard-cell area from placement to the final database, by the step that added each cell |
 | `make signoff` | every stage of A0 and A1 from a clean checkout, the sign-off command on both and the project's own checks on both |
 
-`.ci/run` installs what is missing and calls `make ci`. From a fresh clone of commit d489c16 with an empty home folder it passed in 6 min 49 s.
+`.ci/run` installs what is missing and calls `make ci`. From a fresh clone of commit 2f3f995 with an empty home folder it passed in 5 min 2 s.
