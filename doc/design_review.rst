@@ -469,3 +469,30 @@ came up while the change was built.
        extracted wires at 0.20 ns. At 0.18 ns against 0.10 ns the setup cost
        is 0.007 ns per path (slow Liberty).
      - The clocks check of the release 1.1 sign-off (run record 14).
+   * - 33
+     - The plan's skip drives MEN and REN low together, so both pins are one
+       signal high in about a fifth of the workload's cycles. The sign-off's
+       power analysis weighs the macro's read arc (A_MEN, not A_WEN, A_REN)
+       by the product of the three pins' probabilities, which then counts
+       about 4% of the cycles as reads for 20% read: the build of commit
+       f64fbc6 gave 35.57 mW where the reads priced from MEN's duty give
+       42.43 mW (``make power-breakdown``).
+     - medium
+     - MEN alone starts an access; REN is held high except in a table
+       write, which leaves the macro's function as it was, since the macro
+       reads REN only with MEN high. The product is then MEN's duty. The
+       kit's typical Liberty prices REN high with MEN low at 0.354 pJ a
+       cycle, about 0.03 mW a bank on the workload (estimate).
+     - The sign-off's power on the release 1.1 build (run record 15), beside
+       ``make power-breakdown``'s count of the reads from MEN's duty.
+   * - 34
+     - The rotation s0, registered once in binary at edge 7 and decoded
+       after its register, drove the select of all 300 slot multiplexer bits
+       through two four-level buffer trees: the worst setup path of the
+       routed database of commit f64fbc6 before its ECO (-0.429 ns against
+       the -0.1 ns goal).
+     - medium
+     - Edge 7 registers s0 one-hot, one kept copy of five bits for each
+       vertex slot, so that a register drives 60 select bits of its own slot.
+     - Bench and equivalence of the release 1.1 build; setup before the ECO
+       in run record 15.

@@ -133,6 +133,13 @@ copy drove the weights of all 24 multipliers across both sub-bands and was the
 worst setup path of release 1.0.1. The copies carry a keep attribute, so that
 synthesis does not merge them.
 
+Edge 7 also registers rotation s0 one-hot, once for each vertex slot (five
+copies of five bits), and slot m takes the read data of bank (s0 + k) mod 5
+where bit k of its copy is set. A single 3-bit rotation register decoded after
+edge 7 drove the select of all 300 slot multiplexer bits and was the worst
+setup path of the layout of commit f64fbc6 before its ECO. These copies carry a keep
+attribute as well.
+
 A pixel accepted at edge 0 enters a new register at each of the edges 1 to 14
 and drives ink_valid and ink_data after edge 14. The latency without
 back-pressure is therefore 14 cycles, and with ink_ready high the halftoner
@@ -551,17 +558,23 @@ empty cycles.
      - address skip, at every edge where the array stage advances
 
 The compare runs in the transport stage, between edges 4 and 5. MEN and REN
-stay registered. For a pixel that enters the address stage at an unheld edge
+stay registered. MEN alone starts an access: REN is held high except during a
+table write, because the macro reads REN only while MEN is high. A skip
+therefore drives MEN low and leaves REN high. This also keeps the power
+analysis honest: it prices the read arc (A_MEN, not A_WEN, A_REN) by the
+product of the three pins' probabilities, which with REN high is MEN's duty,
+the read rate. With both pins strobed together the product is the square of
+the read rate, a fifth of the reads. For a pixel that enters the address stage at an unheld edge
 the enable flop takes the compare directly, and for a pixel held in the
 address stage it takes the registered address skip, so the enables are low for
-the read edge of a skipping pixel. One cycle later the array skip closes that
+the read edge of a skipping pixel (MEN low). One cycle later the array skip closes that
 bank's read-register clock gate, and the read register keeps the data of its
 last read, which is of the same word. The read register loads pixel data only
 in a cycle with a valid pixel in the array stage, so an empty cycle does not
 reload it either. The macro also keeps A_DOUT while MEN is low, as held pixels
 already rely on, but the read register does not depend on it. Table reads
-and writes set MEN and REN and open the read register regardless of the
-skip flags.
+and writes set MEN and open the read register regardless of the skip flags;
+a table write sets WEN and drops REN for its cycle.
 
 Table accesses are served only while ENABLE is 0 and the pipeline is empty,
 and last-valid is 0 in that time, so no table write can fall between two
@@ -604,7 +617,7 @@ ink_ready, as the valid/ready protocol needs. A copy of ink_ready taken
 through a register would pop the head while ready is low.
 
 One registered signal, hold, stops every stage, every clock gate of the
-pipeline and the SRAM read enables (MEN and REN low) together. Its next value
+pipeline and the SRAM read enables (MEN low) together. Its next value
 is 1 when the buffer will hold two entries after the edge, computed from the
 buffer's next entry count (count plus push minus pop). Because hold is
 registered, it stops the pipeline one edge after ink_ready falls, and the

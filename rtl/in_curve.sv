@@ -115,7 +115,8 @@ module in_curve (
   end
 
   // ENABLE PINS
-  // MEN and REN are registered one cycle ahead of the read edge, from the next hold value.
+  // MEN and REN are registered one cycle ahead of the read edge, from the next hold value. MEN alone starts an
+  // access; REN stays high but in a table write (see node_banks).
   logic [3:0] men;
   logic [3:0] wen;
   logic [3:0] ren;
@@ -141,7 +142,7 @@ module in_curve (
     always_ff @(posedge enable_clk) begin
       men[c] <= prst_sync_n & (read_next | selected);
       wen[c] <= prst_sync_n & selected & curve_write;
-      ren[c] <= prst_sync_n & (read_next | (selected & ~curve_write));
+      ren[c] <= prst_sync_n & ~(selected & curve_write);
     end
   end
 

@@ -18,7 +18,7 @@ module node_banks (
   output logic             array_valid,
   output logic             read_valid,
   output logic [4:0][59:0] read_data,
-  output logic [2:0]       read_rotation,
+  output logic [4:0][4:0]  read_select,
   output logic [3:0][8:0]  read_fraction,
   output logic             read_eol,
   output logic             read_eop,
@@ -195,10 +195,26 @@ module node_banks (
   end
 
   always_ff @(posedge read_clk) begin
-    read_rotation <= array_rotation;
     read_fraction <= array_fraction;
     read_eol <= array_marker[0];
     read_eop <= array_marker[1];
+  end
+
+  // ROTATION SELECT COPIES
+  // The crossbar takes rotation s0 one-hot, one copy for each vertex slot: slot m takes bank (s0 + k) mod 5 when bit
+  // k of its copy is set. One binary rotation decoded after its register drove all 300 slot multiplexer bits and was
+  // the worst setup path, so the copies are kept from being merged.
+  for (genvar m = 0; m < 5; m++) begin : g_slot_select
+    (* keep *) logic [4:0] select;
+
+    (* keep *)
+    always_ff @(posedge read_clk) begin
+      for (int k = 0; k < 5; k++) begin
+        select[k] <= (k == 4) ? (array_rotation >= 3'd4) : (array_rotation == 3'(k));
+      end
+    end
+
+    assign read_select[m] = select;
   end
 
   // READ SKIP REFERENCE
@@ -224,7 +240,9 @@ module node_banks (
   end
 
   // BANKS
-  // MEN and REN are registered one cycle ahead of the read edge, from the next hold value.
+  // MEN and REN are registered one cycle ahead of the read edge, from the next hold value. MEN alone starts an
+  // access: REN stays high but in a table write, since the macro reads REN only with MEN high. A power analysis that
+  // weighs the read arc by the product of the MEN, WEN and REN probabilities then prices the reads at their rate.
   logic [4:0][63:0] bank_read;
 
   for (genvar b = 0; b < 5; b++) begin : g_bank
@@ -302,7 +320,7 @@ module node_banks (
     always_ff @(posedge enable_clk) begin
       men <= prst_sync_n & (bank_read_next | selected);
       wen <= prst_sync_n & selected & table_write;
-      ren <= prst_sync_n & (bank_read_next | (selected & ~table_write));
+      ren <= prst_sync_n & ~(selected & table_write);
     end
 
     sram_512x64 bank (

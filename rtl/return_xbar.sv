@@ -6,7 +6,7 @@ module return_xbar (
   input  logic             hold,
   input  logic             read_valid,
   input  logic [4:0][59:0] read_data,
-  input  logic [2:0]       read_rotation,
+  input  logic [4:0][4:0]  read_select,
   input  logic [3:0][8:0]  read_fraction,
   input  logic             read_eol,
   input  logic             read_eop,
@@ -18,18 +18,15 @@ module return_xbar (
 );
 
   // SLOT SELECT
-  // Vertex m was read from bank (s0 + m) mod 5.
+  // Vertex m was read from bank (s0 + m) mod 5; read_select[m] holds s0 one-hot, one register copy for each slot.
   logic [4:0][59:0] slot_next;
 
   for (genvar m = 0; m < 5; m++) begin : g_slot
     always_comb begin
-      case (read_rotation)
-        3'd0:    slot_next[m] = read_data[m % 5];
-        3'd1:    slot_next[m] = read_data[(m + 1) % 5];
-        3'd2:    slot_next[m] = read_data[(m + 2) % 5];
-        3'd3:    slot_next[m] = read_data[(m + 3) % 5];
-        default: slot_next[m] = read_data[(m + 4) % 5];
-      endcase
+      slot_next[m] = '0;
+      for (int k = 0; k < 5; k++) begin
+        slot_next[m] = slot_next[m] | ({60{read_select[m][k]}} & read_data[(m + k) % 5]);
+      end
     end
   end
 

@@ -333,7 +333,7 @@ module unimak_cse #(
   logic             array_valid;
   logic             read_valid;
   logic [4:0][59:0] read_data;
-  logic [2:0]       read_rotation;
+  logic [4:0][4:0]  read_select;
   logic [3:0][8:0]  read_fraction;
   logic             read_eol;
   logic             read_eop;
@@ -357,7 +357,7 @@ module unimak_cse #(
     .array_valid     (array_valid),
     .read_valid      (read_valid),
     .read_data       (read_data),
-    .read_rotation   (read_rotation),
+    .read_select     (read_select),
     .read_fraction   (read_fraction),
     .read_eol        (read_eol),
     .read_eop        (read_eop),
@@ -391,7 +391,7 @@ module unimak_cse #(
     .hold          (hold_middle),
     .read_valid    (read_valid),
     .read_data     (read_data),
-    .read_rotation (read_rotation),
+    .read_select   (read_select),
     .read_fraction (read_fraction),
     .read_eol      (read_eol),
     .read_eop      (read_eop),

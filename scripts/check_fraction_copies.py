@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Counts the slot-stage fraction flops of the return crossbar in a synthesized netlist."""
+"""Counts the kept register copies of a synthesized netlist: the slot-stage fraction flops of the return crossbar
+(two copies of 36 bits) and the one-hot rotation select flops of the node banks (five copies of five bits)."""
 import argparse
 import os
 import re
@@ -7,62 +8,89 @@ import sys
 import tempfile
 
 FRACTION_BITS = 36
-COPIES = 2
+FRACTION_COPIES = 2
+SELECT_BITS = 5
+SELECT_COPIES = 5
 
 FLOP = re.compile(r"^\s*(sg13g2_s?df\w+)\s+(\S+)\s*\(", re.MULTILINE)
 MODULE = re.compile(r"^module\s+(\S+)", re.MULTILINE)
-NAME = re.compile(r"slot_fraction\[(\d+)\]")
+FRACTION = re.compile(r"slot_fraction\[(\d+)\]")
+SELECT = re.compile(r"g_slot_select\[(\d+)\]\.select\[(\d+)\]")
+
+
+def flops(text, module):
+    """Names of the flops inside the one module whose name holds `module`."""
+    starts = [(match.start(), match.group(1)) for match in MODULE.finditer(text)]
+    found = [number for number, (_, name) in enumerate(starts) if module in name]
+    if len(found) != 1:
+        raise ValueError(f"expected one {module} module, found {len(found)}")
+    number = found[0]
+    start = starts[number][0]
+    end = starts[number + 1][0] if number + 1 < len(starts) else len(text)
+    return [flop.group(2) for flop in FLOP.finditer(text, start, end)]
 
 
 def count(text):
-    """Flop indices named slot_fraction[N] inside the return_xbar module."""
-    starts = [(match.start(), match.group(1)) for match in MODULE.finditer(text)]
-    modules = [name for _, name in starts if "return_xbar" in name]
-    if len(modules) != 1:
-        raise ValueError(f"expected one return_xbar module, found {len(modules)}")
-    indices = []
-    for number, (start, name) in enumerate(starts):
-        if "return_xbar" not in name:
-            continue
-        end = starts[number + 1][0] if number + 1 < len(starts) else len(text)
-        for flop in FLOP.finditer(text, start, end):
-            found = NAME.search(flop.group(2))
-            if found:
-                indices.append(int(found.group(1)))
-    return indices
+    """Fraction flop indices in return_xbar and (slot, bit) pairs of select flops in node_banks."""
+    fractions = [int(m.group(1)) for m in map(FRACTION.search, flops(text, "return_xbar")) if m]
+    selects = [(int(m.group(1)), int(m.group(2))) for m in map(SELECT.search, flops(text, "node_banks")) if m]
+    return fractions, selects
 
 
 def judge(path):
     with open(path) as handle:
         text = handle.read()
-    indices = count(text)
-    expected = list(range(FRACTION_BITS * COPIES))
-    if sorted(indices) != expected:
-        print(f"FRACTION COPIES FAIL: {len(indices)} fraction flops in return_xbar of {path}, "
-              f"expected {len(expected)} ({COPIES} copies of {FRACTION_BITS} bits)")
-        return 1
-    print(f"FRACTION COPIES PASS: {len(indices)} fraction flops in return_xbar, {COPIES} copies of {FRACTION_BITS} bits")
-    return 0
+    fractions, selects = count(text)
+    status = 0
+    expected = list(range(FRACTION_BITS * FRACTION_COPIES))
+    if sorted(fractions) != expected:
+        print(f"FRACTION COPIES FAIL: {len(fractions)} fraction flops in return_xbar of {path}, "
+              f"expected {len(expected)} ({FRACTION_COPIES} copies of {FRACTION_BITS} bits)")
+        status = 1
+    else:
+        print(f"FRACTION COPIES PASS: {len(fractions)} fraction flops in return_xbar, {FRACTION_COPIES} copies of "
+              f"{FRACTION_BITS} bits")
+    expected = [(slot, bit) for slot in range(SELECT_COPIES) for bit in range(SELECT_BITS)]
+    if sorted(selects) != expected:
+        print(f"SELECT COPIES FAIL: {len(selects)} rotation select flops in node_banks of {path}, "
+              f"expected {len(expected)} ({SELECT_COPIES} copies of {SELECT_BITS} bits)")
+        status = 1
+    else:
+        print(f"SELECT COPIES PASS: {len(selects)} rotation select flops in node_banks, {SELECT_COPIES} copies of "
+              f"{SELECT_BITS} bits")
+    return status
 
 
 def selftest(path):
-    # A netlist where synthesis merged the copies keeps only the first 36 flops
+    # A netlist where synthesis merged the fraction copies keeps only the first 36 flops, and one where it merged the
+    # select copies keeps only slot 0's five
     with open(path) as handle:
         text = handle.read()
-    merged = re.sub(r"^\s*sg13g2_s?df\w+\s+\S*slot_fraction\[(3[6-9]|[4-6]\d|7[01])\]\S*\s*\([^;]*;", "",
-                    text, flags=re.MULTILINE)
-    if merged == text:
-        print("FRACTION COPIES SELFTEST FAIL: the bad netlist could not be built")
-        return 1
+    bad = {
+        "merged fraction copies": re.sub(
+            r"^\s*sg13g2_s?df\w+\s+\S*slot_fraction\[(3[6-9]|[4-6]\d|7[01])\]\S*\s*\([^;]*;", "", text,
+            flags=re.MULTILINE),
+        "merged select copies": re.sub(
+            r"^\s*sg13g2_s?df\w+\s+\S*g_slot_select\[[1-4]\]\.select\[\d\]\S*\s*\([^;]*;", "", text,
+            flags=re.MULTILINE),
+    }
+    status = 0
     with tempfile.TemporaryDirectory() as work:
-        bad = os.path.join(work, "merged.v")
-        with open(bad, "w") as handle:
-            handle.write(merged)
-        if judge(bad) == 0:
-            print("FRACTION COPIES SELFTEST FAIL: a netlist with one copy passed")
-            return 1
-    print("FRACTION COPIES SELFTEST PASS: a netlist with one copy was refused")
-    return 0
+        for title, netlist in bad.items():
+            if netlist == text:
+                print(f"COPIES SELFTEST FAIL: the netlist with {title} could not be built")
+                status = 1
+                continue
+            copy = os.path.join(work, "bad.v")
+            with open(copy, "w") as handle:
+                handle.write(netlist)
+            if judge(copy) == 0:
+                print(f"COPIES SELFTEST FAIL: a netlist with {title} passed")
+                status = 1
+            else:
+                print(f"COPIES SELFTEST: a netlist with {title} was refused")
+    print("COPIES SELFTEST PASS" if status == 0 else "COPIES SELFTEST FAIL")
+    return status
 
 
 def main():

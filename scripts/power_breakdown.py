@@ -381,9 +381,11 @@ def breakdown(instances_path, classes_path, report_path, node_lib, curve_lib, wo
     out.append(rst_table(["Instance", "Read (pJ)", "Reads", "Expected (mW)", "Measured (mW)", "Ratio"], check))
 
     # READS FROM THE ENABLE ACTIVITY
-    # With the read skip MEN and REN are one signal high in about a fifth of the cycles. A power analysis that prices
-    # the read arc by the product of their probabilities counts a fifth of the reads. MEN is high for one cycle per
-    # read, so its duty over the window gives the read count, and the read energy gives the power it stands for.
+    # A power analysis prices the read arc by the product of the MEN, WEN and REN probabilities. Where MEN and REN are
+    # one signal high in about a fifth of the cycles (the read skip with both pins strobed), that counts a fifth of the
+    # reads; where REN stays high and MEN alone strobes (the design since the REN change), it counts them all. MEN is
+    # high for one cycle per read either way, so its duty over the window gives the read count, and the read energy
+    # gives the power it stands for.
     if activity is not None:
         out.append("")
         period = report["figures"].get("period_ns")
@@ -392,22 +394,24 @@ def breakdown(instances_path, classes_path, report_path, node_lib, curve_lib, wo
         cycles = window / period
         rows = []
         corrected = figures["power_mw"]
+        strobes = set()
         for kind, master, library in (("sram_node", NODE_MASTER, node_lib), ("sram_curve", CURVE_MASTER, curve_lib)):
             energy = read_energy(library)
             names = sorted(name for name, value in classes.items() if value == kind)
             duties = read_enable_duties(activity, names)
             for name in names:
                 men, ren, wen = (duties[(name, pin)] for pin in ("A_MEN", "A_REN", "A_WEN"))
-                if abs(men - ren) > 1e-6 or wen > 1e-6:
+                if wen > 1e-6 or not (abs(men - ren) <= 1e-6 or ren >= 1.0 - 1e-6):
                     raise BreakdownError(f"{name}: MEN duty {men}, REN duty {ren} and WEN duty {wen} in the window, "
-                                         "where only reads are expected")
+                                         "where only reads are expected, with REN equal to MEN or high throughout")
+                strobes.add("MEN and REN equal" if ren < 1.0 - 1e-6 else "REN high throughout")
                 reads = men * cycles
                 read_power = energy * reads / window
                 measured = sum(instances[name][1:3]) * 1e3
                 corrected += read_power - measured
                 rows.append([f"``{name}``", f"{men:.4f}", f"{reads:.0f}", f"{read_power:.3f}", f"{measured:.3f}"])
         out.append(f"SRAM reads from the enable activity (est., kit's typical SRAM Liberty only): reads are MEN's "
-                   f"duty times the {cycles:.0f} pclk cycles of the window, MEN and REN being equal and WEN low, and "
+                   f"duty times the {cycles:.0f} pclk cycles of the window ({', '.join(sorted(strobes))}; WEN low), and "
                    f"their power is the read energy times the reads over the window. Measured is the instance's "
                    f"internal and switching power from the sign-off.")
         out.append("")

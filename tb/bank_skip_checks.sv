@@ -148,8 +148,8 @@ module bank_skip_checks (
             else $error("bank %0d: pixel with word %0d after word %0d did not read it (MEN %b REN %b WEN %b address %0d)",
                         b, waiting_word[b], waiting_previous[b], bank_men[b], bank_ren[b], bank_wen[b], bank_address[b]);
         end else if (read_edge) begin
-          assert (!bank_men[b] && !bank_ren[b])
-          else $error("bank %0d: pixel repeating word %0d of the pixel before was read (MEN %b REN %b)",
+          assert (!bank_men[b])
+          else $error("bank %0d: pixel repeating word %0d of the pixel before was read (MEN %b, REN %b)",
                       b, waiting_word[b], bank_men[b], bank_ren[b]);
         end else if (!table_open) begin
           assert (!bank_men[b])

@@ -150,8 +150,8 @@ module curve_skip_checks (
             else $error("curve %0d: pixel with channel %0d after channel %0d did not read it (MEN %b REN %b WEN %b address %0d)",
                         c, waiting_value[c], waiting_previous[c], table_men[c], table_ren[c], table_wen[c], table_address[c]);
         end else if (read_edge) begin
-          assert (!table_men[c] && !table_ren[c])
-          else $error("curve %0d: pixel repeating channel %0d of the pixel before was read (MEN %b REN %b)",
+          assert (!table_men[c])
+          else $error("curve %0d: pixel repeating channel %0d of the pixel before was read (MEN %b, REN %b)",
                       c, waiting_value[c], table_men[c], table_ren[c]);
         end else if (!table_open) begin
           assert (!table_men[c])
