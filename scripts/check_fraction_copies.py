@@ -37,27 +37,25 @@ def count(text):
     return fractions, selects
 
 
+def report(label, what, module, found, copies, bits, path):
+    """Prints one group's verdict; 0 when `found` is every index of `copies` x `bits` exactly once."""
+    count = copies * bits
+    expected = list(range(count)) if isinstance(found[0] if found else 0, int) else \
+        [(copy, bit) for copy in range(copies) for bit in range(bits)]
+    if sorted(found) != expected:
+        print(f"{label} COPIES FAIL: {len(found)} {what} flops in {module} of {path}, "
+              f"expected {count} ({copies} copies of {bits} bits)")
+        return 1
+    print(f"{label} COPIES PASS: {len(found)} {what} flops in {module}, {copies} copies of {bits} bits")
+    return 0
+
+
 def judge(path):
     with open(path) as handle:
         text = handle.read()
     fractions, selects = count(text)
-    status = 0
-    expected = list(range(FRACTION_BITS * FRACTION_COPIES))
-    if sorted(fractions) != expected:
-        print(f"FRACTION COPIES FAIL: {len(fractions)} fraction flops in return_xbar of {path}, "
-              f"expected {len(expected)} ({FRACTION_COPIES} copies of {FRACTION_BITS} bits)")
-        status = 1
-    else:
-        print(f"FRACTION COPIES PASS: {len(fractions)} fraction flops in return_xbar, {FRACTION_COPIES} copies of "
-              f"{FRACTION_BITS} bits")
-    expected = [(slot, bit) for slot in range(SELECT_COPIES) for bit in range(SELECT_BITS)]
-    if sorted(selects) != expected:
-        print(f"SELECT COPIES FAIL: {len(selects)} rotation select flops in node_banks of {path}, "
-              f"expected {len(expected)} ({SELECT_COPIES} copies of {SELECT_BITS} bits)")
-        status = 1
-    else:
-        print(f"SELECT COPIES PASS: {len(selects)} rotation select flops in node_banks, {SELECT_COPIES} copies of "
-              f"{SELECT_BITS} bits")
+    status = report("FRACTION", "fraction", "return_xbar", fractions, FRACTION_COPIES, FRACTION_BITS, path)
+    status |= report("SELECT", "rotation select", "node_banks", selects, SELECT_COPIES, SELECT_BITS, path)
     return status
 
 
