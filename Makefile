@@ -58,8 +58,9 @@ check-global-place-fails: build/flow/5_global_place.odb
 
 # SIGN-OFF
 # A0 through every stage to GDS, the A1 metal change on A0's final database, the views of both, then the sign-off
-# command and the project's own checks on each stepping. The four read only finished files and write folders of their
-# own, so they run side by side; each log is printed whole once all have ended.
+# command and the project's own checks on each stepping. The two sign-off runs and the own checks read only finished
+# files and write folders of their own, so they run side by side; the own checks share their work folders, so A0's
+# and A1's run one after the other. Each log is printed whole once all have ended.
 A1_CONFIG := signoff/unimak_cse_a1.toml
 SIGNOFF_LOGS := build/signoff-logs
 
@@ -68,9 +69,11 @@ signoff: finish views area-growth a1-synth a1-eco a1-views spare-map
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) > $(SIGNOFF_LOGS)/a0.log 2>&1 & a0=$$!; \
 	$(SIGNOFF) run $(A1_CONFIG) -j $(JOBS) > $(SIGNOFF_LOGS)/a1.log 2>&1 & a1=$$!; \
-	$(MAKE) --no-print-directory checks > $(SIGNOFF_LOGS)/checks.log 2>&1 & checks=$$!; \
-	$(MAKE) --no-print-directory checks-a1 > $(SIGNOFF_LOGS)/checks-a1.log 2>&1 & checks_a1=$$!; \
-	for job in a0:$$a0 checks:$$checks a1:$$a1 checks-a1:$$checks_a1; do \
+	{ own=0; \
+	  $(MAKE) --no-print-directory checks > $(SIGNOFF_LOGS)/checks.log 2>&1 || own=1; \
+	  $(MAKE) --no-print-directory checks-a1 > $(SIGNOFF_LOGS)/checks-a1.log 2>&1 || own=1; \
+	  exit $$own; } & checks=$$!; \
+	for job in a0:$$a0 a1:$$a1 checks:$$checks; do \
 	  wait $${job#*:} || { status=1; echo "$${job%%:*} failed"; }; \
 	done; \
 	for log in a0 checks a1 checks-a1; do echo "=== $$log"; cat $(SIGNOFF_LOGS)/$$log.log; done; \

@@ -387,7 +387,10 @@ proc arrival_range {arrivals} {
     return [format "%.3f to %.3f ns" [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 
-# Every net of the buffered tree below root that has room for one more load, with its arrival and driver location
+# Every net of the buffered tree below root that has room for one more load, with its arrival and driver location. A
+# net that drives an SRAM clock pin is no tap: that is the pin's own buffer net, and another SRAM hung on it pulls a
+# long wire onto the first pin (bank 4 on bank 1's net gave 0.669 ns of slew at bank 1's pin after routing, against
+# the Liberty limit of 0.476 ns and the sign-off's 0.595 ns at the slow corner).
 proc tree_taps {root} {
     set block [ord::get_db_block]
     set taps {}
@@ -399,6 +402,7 @@ proc tree_taps {root} {
             if {![$iterm isInputSignal]} continue
             incr loads
             set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} { set loads $::env(CTS_CLUSTER_SIZE) }
             if {[library_buffer [[$inst getMaster] getName]]} {
                 set output [[$inst findITerm X] getNet]
                 if {$output ne "NULL"} { lappend queue $output }
