@@ -7,7 +7,8 @@ BACKEND_DIR := $(abspath build/backend)
 BACKEND_VIEWS_DIR := $(abspath build/views/a0)
 BACKEND_DESIGN := unimak_cse
 BACKEND_PLACE_STAGE ?= 8_place
-FINISH_SOURCE ?= 5_5_eco
+FINISH_SOURCE ?= 5_6_drc
+DRC_THREADS ?= 4
 BACKEND_SDC := constraints/unimak_cse.sdc
 BACKEND_SCRIPTS := flow/backend.tcl $(BACKEND_SDC)
 BACKEND_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
@@ -159,6 +160,13 @@ $(BACKEND_FLOW_DIR)/5_5_eco.odb: $(BACKEND_FLOW_DIR)/5_4_eco.odb
 	  $(BACKEND_OPENROAD) -log $(BACKEND_DIR)/logs/5_5_eco_extract.log flow/eco.tcl
 	ECO_STEP=repair ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco ECO_NAME=eco3 \
 	  $(BACKEND_OPENROAD) -log $(BACKEND_DIR)/logs/5_5_eco.log flow/eco.tcl
+
+# DRC repair: the kit's Metal and Via rules on the GDS of the routed database, the nets at each marker routed again,
+# up to three rounds, else the stage fails (report 5_6_drc.rpt).
+$(BACKEND_FLOW_DIR)/5_6_drc.odb: $(BACKEND_FLOW_DIR)/5_5_eco.odb flow/drc_repair.tcl flow/drc_repair.py $(BACKEND_SCRIPTS)
+	$(BACKEND_ENV) $(PYTHON) flow/drc_repair.py --input 5_5_eco --output 5_6_drc --threads $(DRC_THREADS) \
+	  --openroad "openroad -no_init -no_splash -threads $(BACKEND_THREADS) -exit" \
+	  --report $(BACKEND_DIR)/reports/5_6_drc.rpt
 
 BACKEND_FINAL := $(addprefix $(BACKEND_FLOW_DIR)/6_final,.odb .def .v .gds _slow.spef _typ.spef _fast.spef)
 
