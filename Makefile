@@ -38,6 +38,7 @@ include scripts/power.mk
 include scripts/max_power.mk
 include scripts/skip.mk
 include scripts/clock_tree.mk
+include scripts/integration.mk
 
 # FLOW CHECKS AT GLOBAL PLACEMENT
 FLOW_CHECK = cd build/flow && FLOW_BUILD=$(CURDIR)/build/flow PLATFORM_DIR=$(PLATFORM_DIR) openroad -threads 4 -no_init -exit

@@ -13,18 +13,21 @@ place, and each GDS goes with the timing views of its own stepping. What is
 seen at the ports and registers is given in *Unimak-CSE interface*, and the
 design in *Unimak-CSE specification*.
 
-Measured figures come from the release run of commit 0272dbb
-(runs/11_release.rst). That run built A0 from synthesis to GDS, then A1 as a
-metal-only change of A0's final database, wrote the views of both and ran the
-sign-off command on each. The figures are taken from the two final databases,
-from the views written from them and from the sign-off reports, and they are
-A0's unless A1 is named. In this run A0 meets setup at the slow corner with
-+0.151 ns and hold at the fast corner with +0.0027 ns, port skew is 0.499 ns
-against the limit of 0.5 ns, and A1 gives the same figures within 0.001 ns.
+Measured figures come from the release run of commit e61b337
+(runs/15_release.rst), the build of release 1.1. That run built A0 from
+synthesis to GDS, then A1 as a metal-only change of A0's final database, wrote
+the views of both and ran the sign-off command on each. The figures are taken
+from the two final databases, from the views written from them and from the
+sign-off reports, and they are A0's unless A1 is named. ``make
+integration-figures`` prints every one of them with the report or session
+that gave it. In this run A0 meets setup at the slow corner with +0.371 ns and
+hold at the fast corner with +0.081 ns, port skew is 0.349 ns against the
+limit of 0.5 ns, and A1 gives the same figures within 0.001 ns.
 
-Both steppings are signed off: the sign-off command gave SIGNOFF PASS on
-each, also with its release bars, and this is release 1.0. What remains open
-is listed under Open points.
+Neither stepping is signed off by this run. The sign-off command gave SIGNOFF
+FAIL on each, on one marker of the Metal2 spacing rule M2.b at
+(1,326.72, 870.07) um, the same marker in A0 and A1, and passed every other
+check. That marker and what else remains open are listed under Open points.
 
 Outline and pins
 ================
@@ -35,7 +38,7 @@ and north edges, and the south edge has none. Each edge holds its pins in
 order at a fixed pitch, each bus from bit 0 upwards, running south to north on
 the west and east edges and west to east on the north edge.
 
-.. list-table:: Signal pins, abstract of the release run of commit 0272dbb (runs/11_release.rst)
+.. list-table:: Signal pins, abstract of the release run of commit e61b337 (runs/15_release.rst)
    :header-rows: 1
    :widths: 9 45 7 9 9 21
 
@@ -86,7 +89,7 @@ Power
 The supply pins of the block are its vertical TopMetal1 straps, each pin the
 full length of its strap.
 
-.. list-table:: Supply pins, abstract of the release run of commit 0272dbb (runs/11_release.rst)
+.. list-table:: Supply pins, abstract of the release run of commit e61b337 (runs/15_release.rst)
    :header-rows: 1
 
    * - Net
@@ -117,7 +120,7 @@ alternate every 25.2 um. Inside, the straps reach the Metal1 rails, and over
 each SRAM horizontal Metal5 straps cross the macro's vertical Metal4 supply
 stripes and connect up to TopMetal1. The SRAM array supply (VDDARRAY!) joins
 VDD inside the block. The block draws nothing on TopMetal2 or TopVia2. The A0
-and A1 GDS of the release run of commit 0272dbb (runs/11_release.rst) hold no
+and A1 GDS of the release run of commit e61b337 (runs/15_release.rst) hold no
 shape on either layer (KLayout, layers 134 and 133), and the project's
 TopMetal2 check passed on both.
 
@@ -146,7 +149,7 @@ pins within the rest of the chip's budget. The sign-off analysis holds every
 TopMetal1 pin at the supply along its whole length. The drop along a pin
 between the chip's TopVia2 rows is therefore part of the chip's share.
 
-.. list-table:: Static IR drop at the typical corner while pixels stream, sign-off of the release run of commit 6eaff9e (runs/12_streaming_power.rst), 83.29 mW
+.. list-table:: Static IR drop at the typical corner while pixels stream, sign-off of the release run of commit e61b337 (runs/15_release.rst), 43.03 mW
    :header-rows: 1
 
    * - Rail
@@ -155,81 +158,93 @@ between the chip's TopVia2 rows is therefore part of the chip's share.
      - Worst place
    * - VDD
      - 3% (36 mV)
-     - 0.102% (1.229 mV)
-     - a pclk delay buffer (``delaybuf_42_pclk``), pin at (1,156.3, 767.8) um
+     - 0.089% (1.072 mV)
+     - a pclk tree buffer (``clkbuf_4_1_0_pclk``), pin at (504.9, 593.0) um
    * - VSS
      - 3% (36 mV)
-     - 0.067% (0.799 mV)
-     - a repair buffer (``fanout6045``), pin at (727.9, 581.8) um
+     - 0.054% (0.645 mV)
+     - the same buffer, pin at (504.9, 590.0) um
 
-The sign-off of A1 gave the same drops at the same cells. Release 1.0 judged
-the drop at its whole-run average of 10.19 mW and gave 0.057% on VDD and
-0.033% on VSS.
+The sign-off of A1 gave the same drops at the same cell. Release 1.0.1 gave
+0.102% on VDD and 0.067% on VSS at its streaming power of 83.29 mW.
 
 Operating power
 ===============
 
-The block draws 83.3 mW while pixels stream at one per pclk cycle, at the
+The block draws 43.0 mW while pixels stream at one per pclk cycle, at the
 typical corner (1.20 V, 25 C) in func mode. This is the sign-off's figure
 over the window from the workload's first accepted pixel to its last ink,
 on the final netlist with extracted parasitics (release run of commit
-6eaff9e, runs/12_streaming_power.rst). A1 draws 83.34 mW. The chip should
-budget each engine at this figure. The release 1.0 figure of 10.19 mW is the
-average over the whole workload run, which loads its tables for 91% of its
-length. It is an upper bound on the power while tables load with pclk
-running, and it is not the operating power.
+e61b337, runs/15_release.rst). A1 draws 43.08 mW. The figure depends on the
+image, because a node bank or curve table is read only when its word or
+channel differs from the pixel before. Over the workload's 9,600 pixels each
+bank is read 1,778 to 1,991 times and each curve table 8,046 to 8,829 times.
+The release 1.0 figure of 10.19 mW is the average over the whole workload
+run, which loads its tables for 91% of its length. It is an upper bound on
+the power while tables load with pclk running, and it is not the operating
+power.
 
-.. list-table:: A0 power by class while pixels stream, typical corner (``make power-breakdown`` on the release run of commit 6eaff9e)
+.. list-table:: A0 power by class while pixels stream, typical corner (``make power-breakdown`` on the release run of commit e61b337, runs/15_release.rst)
    :header-rows: 1
 
    * - Class
      - Power
      - Share
    * - node bank reads, five 512x64 SRAMs (estimate)
-     - 39.50 mW
-     - 47.4%
+     - 8.04 mW
+     - 18.7%
    * - curve table reads, four 256x16 SRAMs (estimate)
-     - 6.52 mW
-     - 7.8%
+     - 5.81 mW
+     - 13.5%
    * - clock tree above the clock gates
-     - 4.40 mW
-     - 5.3%
+     - 2.91 mW
+     - 6.8%
    * - clock tree below the clock gates
-     - 8.75 mW
-     - 10.5%
-   * - clock gates and dummy loads
-     - 0.62 mW
-     - 0.7%
-   * - registers, internal power with the clock pin
-     - 13.25 mW
-     - 15.9%
-   * - registers, output switching
+     - 2.75 mW
+     - 6.4%
+   * - clock gates (the tree has no dummy loads or delay cells)
      - 0.77 mW
-     - 0.9%
+     - 1.8%
+   * - registers, internal power with the clock pin
+     - 12.99 mW
+     - 30.2%
+   * - registers, output switching
+     - 1.04 mW
+     - 2.4%
    * - combinational logic and hold cells
-     - 8.77 mW
-     - 10.5%
+     - 8.02 mW
+     - 18.6%
    * - spare cells
      - 0.71 mW
-     - 0.9%
+     - 1.6%
    * - leakage
      - 0.012 mW
      - 0.0%
 
 The SRAM rows rest on the kit's typical SRAM Liberty only and are estimates.
-Each matches the Liberty's read energy (68.9 pJ for a 512x64 read, 14.2 pJ
-for a 256x16 read) times one read per pixel to within 0.1%. Glitch power is
-not counted, because the activity comes from a simulation without cell
-delays.
+REN is held high outside table writes, so MEN alone starts an access and the
+sign-off prices each read at MEN's duty. Each SRAM row is the Liberty's read
+energy (68.9 pJ for a 512x64 read, 14.2 pJ for a 256x16 read) times the reads
+counted from MEN's duty, plus 2.3 to 2.5% on the banks and 0.5 to 0.7% on the
+curve tables. The remainder is mostly the clock-pin energy that the Liberty
+gives for a cycle with REN high and MEN low, 0.354 pJ for a 512x64 bank. With
+the reads priced from their counts alone the block draws 42.82 mW. Glitch
+power is not counted, because the activity comes from a simulation without
+cell delays.
 
-The workload's smooth gradients keep many signals quiet, so the figure above is
-not the most the block can draw. The maximum streaming power was measured on
-the same final database with the same kind of analysis (typical corner,
-extracted parasitics, func mode) and the activity of two further streams from
-``tb/power_streams_tb.sv``, 10,000 pixels each on tables of random node
-words: ``make max-power``, runs/13_max_power.rst.
+The workload's smooth gradients keep many signals quiet and skip about four
+bank reads in five, so the figure above is not the most the block can draw.
+The maximum streaming power is measured on the same final database with the
+same kind of analysis (typical corner, extracted parasitics, func mode) and
+the activity of two further streams from ``tb/power_streams_tb.sv``, 10,000
+pixels each on tables of random node words, in which nearly every pixel reads
+every SRAM (``make max-power``).
 
-.. list-table:: Streaming power of release 1.0.1 (A0, typical corner, estimates)
+MAXPOWER: the noise and alternating figures of release 1.1 and their static
+IR drop on the final database of the release run of commit e61b337
+(runs/15_release.rst) go here.
+
+.. list-table:: Streaming power of the previous release, 1.0.1 (A0, typical corner, estimates, runs/13_max_power.rst)
    :header-rows: 1
 
    * - Stream
@@ -245,14 +260,14 @@ words: ``make max-power``, runs/13_max_power.rst.
      - 109.55 mW
      - 0.21% and 0.13%
 
-The chip should budget its average power from the workload figure, and size
-its supply grid and package for the maximum streaming power, 109.6 mW per
-engine, because a page of noise or hard edges draws that for as long as it
-streams. Both figures rest on the typical corner, and glitch power is not
-counted.
+The chip budgets its average power from the workload figure, 43.0 mW per
+engine, and sizes its supply grid and package from the maximum streaming
+power (MAXPOWER), because a page of noise or hard edges draws that for as
+long as it streams. Both figures rest on the typical corner, and glitch power
+is not counted.
 
 TopMetal1 covers 8.6% of the block's area in the A0 and A1 GDS of the release
-run of commit 0272dbb (runs/11_release.rst) (KLayout), the block carries no
+run of commit e61b337 (runs/15_release.rst) (KLayout), the block carries no
 TopMetal1 fill, and the abstract blocks TopMetal1 for the chip. The global
 TopMetal1 density of at least 25% (TM1.c, section 5.22) must therefore be
 reached over the chip with the block at 8.6%. The sign-off DRC of that run did
@@ -285,7 +300,7 @@ other. Neither is divided or generated inside the block. Every crossing
 between them lies inside the block and is bounded there by a set_max_delay of
 8.0 ns.
 
-.. list-table:: Clock insertion delay inside the block (ns), the release run of commit 0272dbb (runs/11_release.rst)
+.. list-table:: Clock insertion delay inside the block (ns), the release run of commit e61b337 (runs/15_release.rst)
    :header-rows: 1
 
    * - Corner
@@ -294,45 +309,52 @@ between them lies inside the block and is bounded there by a set_max_delay of
      - pclk, mean arrival
      - hclk, mean arrival
    * - slow, 1.08 V, 125 C
-     - 1.108 to 2.974
-     - 0.422 to 0.433
-     - 2.579
-     - 0.523
+     - 0.676 to 2.785
+     - 0.413 to 0.429
+     - 2.480
+     - 0.521
    * - typical, 1.20 V, 25 C
-     - 0.703 to 1.851
-     - 0.265 to 0.276
-     - 1.607
-     - 0.323
+     - 0.435 to 1.715
+     - 0.260 to 0.272
+     - 1.522
+     - 0.321
    * - fast, 1.32 V, -40 C
-     - 0.486 to 1.232
-     - 0.178 to 0.188
-     - 1.060
-     - 0.211
+     - 0.299 to 1.096
+     - 0.175 to 0.185
+     - 0.978
+     - 0.210
 
 The model figures are the rising-edge min_clock_tree_path and
-max_clock_tree_path of the three A0 Liberty views. A1's views give the same
-figures to within 0.1 ps. The earliest pclk sink is an SRAM clock pin
-(``banks/g_bank[1]``), because each SRAM clock is taken from the tree at least
-0.8 ns ahead of the SRAM's input registers. The views are written without a
-driver at the clock pins and without derate, and their clock tree paths are
-scalars, so they do not follow the slew that the chip delivers. The mean
-arrival is the sign-off command's average over the registers, with an
-sg13g2_buf_4 at the pin, 5% OCV and the command's own extraction. In STA on
-A0's final database of that run with the flow's slow parasitics, a buf_4 at
-the clock pins alone added 0.19 ns to the mean pclk arrival and 0.10 ns to the
-mean hclk arrival.
+max_clock_tree_path of the three A0 Liberty views, and A1's views give the
+same figures. The earliest pclk sink is an SRAM clock pin
+(``banks/g_bank[1]``), because each SRAM clock is taken from the tree ahead of
+the SRAM's input registers. In STA on A0's final database with the flow's
+slow parasitics, every SRAM clock pin leads its earliest address or
+write-data register by 0.862 to 1.450 ns, and its earliest enable register by
+at least 0.452 ns (``curves/g_table[2]``, memory enable). The views are written
+without a driver at the clock pins and without derate, and their clock tree
+paths are scalars, so they do not follow the slew that the chip delivers.
+
+The mean arrival is the figure written into the hand-off SDC of each corner
+(``pclk_arrival`` and ``hclk_arrival``). It is the sign-off procedure's
+average over the registers, with an sg13g2_buf_4 at the pin and 5% OCV, on the
+views' netlist and parasitics. The sign-off command's own extraction gives
+arrivals within 2.8 ps of it. In the same STA, a buf_4 at the clock pins alone
+adds 0.19 ns to the mean pclk arrival and 0.10 ns to the mean hclk arrival at
+the slow corner.
 
 The port budgets below count from the mean arrival, so the chip should balance
 its tree to it. A chip register that talks to the block should be clocked at
 the same time as the block's registers, which is the mean arrival after the
 edge at the block's clock pin. At the slow corner the registers on port
-paths lie within 0.005 ns of the mean for hclk and within 0.499 ns for pclk,
-against the sign-off limit of 0.5 ns. The pclk figure is set by
-``output_stage/pipe_idle`` (3.078 ns against the mean of 2.579 ns) and meets
-the limit by 1 ps, and none of the 153 pclk port registers is over it. The
-port slacks below are timed with these arrivals. We recommend a strong clock
-buffer close to each clock pin, because a slow edge at the pin adds delay that
-the views do not show.
+paths lie within 0.008 ns of the mean for hclk and within 0.349 ns for pclk,
+against the sign-off limit of 0.5 ns. The pclk figure is set by bank 0's
+memory enable register ``banks/g_bank[0].men``, which ink_ready reaches and
+which is clocked early (2.134 ns against the mean of 2.483 ns), and none of
+the 142 pclk port registers is over the limit. The port slacks below are
+timed with these arrivals. We recommend a strong clock buffer close to each
+clock pin, because a slow edge at the pin adds delay that the views do not
+show.
 
 Port budgets
 ============
@@ -416,11 +438,11 @@ scan_in[16] and scan_out[16] belong to hclk there, and the other ports to
 pclk.
 
 ink_ready has the least slack inside. It stops the whole pipeline and crosses
-the die in one cycle to the hold copy at the west edge and to the SRAM read
-enables, so the chip must keep within its 3.9 ns. The other ports have time
-to spare inside.
+the die in one cycle to the hold copy at the west edge and to the SRAM memory
+enables (MEN), so the chip must keep within its 3.9 ns. The other ports have
+time to spare inside.
 
-.. list-table:: Port paths with the least slack, A0 sign-off of the release run of commit 0272dbb (runs/11_release.rst), func
+.. list-table:: Port paths with the least slack, A0 sign-off of the release run of commit e61b337 (runs/15_release.rst), func
    :header-rows: 1
 
    * - Check
@@ -429,46 +451,48 @@ to spare inside.
      - Path
    * - input setup
      - slow
-     - 0.822 ns
-     - ink_ready to ``banks/g_bank[2].ren``
+     - 0.872 ns
+     - ink_ready to ``banks/g_bank[0].men``
    * - output setup
      - slow
-     - 2.095 ns
-     - ``banks/g_bank[2].captured[23]`` to scan_out[0]
+     - 2.573 ns
+     - ``banks/g_bank[2].write_data[21]`` to scan_out[0]
    * - input hold
      - fast
-     - 0.0027 ns
-     - scan_in[4] to the scan input of ``crossbar/slot_data[56]``
+     - 0.093 ns
+     - scan_in[15] to the scan input of ``banks/g_bank[1].captured[27]``
    * - output hold
      - fast
-     - 0.176 ns
-     - ``ahb/hrdata[3]`` to hrdata[3]
+     - 0.124 ns
+     - ``bridge/bus_error`` to scan_out[15]
 
-The sign-off of A1 found the same paths within 0.001 ns.
+The sign-off of A1 found the same paths within 1 ps. The resets are left out
+of the table, because they are bounded by set_max_delay (section Resets).
 
-The input hold path on scan_in[4] has the least hold slack of the block in
-both modes. Its input delay counts from the clock at the budget's reference
-register (1.008 ns at the fast corner with the early derate), and the data
-reaches the scan input of ``crossbar/slot_data[56]`` through two buffers in
-0.21 ns. The capturing flop is clocked late, at 1.268 ns, because it sits
-behind the crossbar's slot clock gate, and the last leaf buffer of that tree,
-at the end of a long wire, adds 0.26 ns. The 0.05 ns hold uncertainty and a
-library hold time of -0.103 ns leave 2.7 ps. The chip meets this path as long
-as scan_in[4] keeps the budget's minimum delay of 0 after the mean arrival.
+No port path has the least hold slack of the block, which is 0.081 ns on a
+register path inside (section Open points). On the input with the least hold
+slack, scan_in[15], the input delay counts from the clock at the budget's
+reference register (``limiter/limited_ink[0]``, 0.930 ns at the fast corner
+with the early derate), and the data reach the scan input of
+``banks/g_bank[1].captured[27]`` through one buffer at 1.054 ns. That flop is
+clocked at 1.002 ns, and the 0.05 ns hold uncertainty and a library hold time
+of -0.091 ns leave 0.093 ns. The chip meets the hold paths of every input as
+long as the input keeps the budget's minimum delay of 0 after the mean
+arrival.
 
 The boundary arcs of the views are referenced to the clock pin and include the
-insertion delay. At the fast corner the input hold arcs reach 0.87 ns after
-the pclk pin (scan_in[4]), which lies under the 1.06 ns mean arrival, so a
+insertion delay. At the fast corner the input hold arcs reach 0.718 ns after
+the pclk pin (scan_in[15]), which lies under the 0.978 ns mean arrival, so a
 chip that balances to the mean arrival meets them with no delay outside. A
-chip that balances to the pin instead sees up to 0.87 ns of hold to fix on
+chip that balances to the pin instead sees up to 0.718 ns of hold to fix on
 those inputs.
 
 The views carry no max_capacitance or max_transition on the block's pins, so
 the chip's timer will not flag an overload. The chip should keep to the
 conditions of the sign-off, which are a driver of at least sg13g2_buf_4
 strength near each input pin and about 20 fF on each output. Input pin
-capacitance in the slow view is at most 0.101 pF (scan_in[1]), and pclk has
-0.094 pF.
+capacitance in the slow view is at most 0.095 pF on the data inputs
+(test_mode), and pclk has 0.099 pF.
 
 The hand-off SDCs hold the block's own constraints, one file for each mode
 and corner. The sign-off constraints take the clock reference of the port
@@ -516,7 +540,7 @@ Resets, derives the length.
 
 Inside the block both pins are bounded by a set_max_delay of 8.0 ns with hold
 left out, and the views give them setup arcs and no hold arcs. The A0 sign-off
-of the release run of commit 0272dbb (runs/11_release.rst) gave 1.311 ns of
+of the release run of commit e61b337 (runs/15_release.rst) gave 1.401 ns of
 recovery slack at the slow corner, from presetn to the first stage of its
 synchronizer. The chip can time the reset pins against those arcs or treat
 them as asynchronous.
@@ -535,7 +559,7 @@ domain, so there are no lockup latches, and no chain ends on the first stage
 of a synchronizer. The SRAMs are not on the chains, and their BIST pins are
 tied off inside the block.
 
-.. list-table:: Chains, scan report and flush check of the release run of commit 0272dbb (runs/11_release.rst)
+.. list-table:: Chains, scan report and flush check of the release run of commit e61b337 (runs/15_release.rst)
    :header-rows: 1
 
    * - Chains
@@ -544,15 +568,15 @@ tied off inside the block.
      - Load time at 40 ns
    * - 0 to 15
      - pclk
-     - 225 or 226
-     - 9.04 us for 226
+     - 230 or 231
+     - 9.24 us for 231
    * - 16
      - hclk
      - 123
      - 4.92 us
 
-The chains hold 3,736 flops, 139 of them spare flops. The longest chain has
-226 flops against the specification's 250. The project's scan flush
+The chains hold 3,810 flops, 139 of them spare flops. The longest chain has
+231 flops against the specification's 250. The project's scan flush
 simulation, in which half of each pattern is sparse ones in zeros, shifted
 every chain through its defined length on the A0 and the A1 netlist of that
 run.
@@ -585,9 +609,10 @@ While scan_en is high the clock gates pass the clock and the SRAMs see their
 memory enable low. The shift constraints (``unimak_cse_shift.sdc``) set both
 clocks to 40 ns, hold test_mode, scan_en, presetn and hresetn at 1 by case
 analysis and give every port 10 ns outside. In the A0 sign-off of the release
-run of commit 0272dbb (runs/11_release.rst) shift had 6.378 ns of setup slack
-at the slow corner and 0.0027 ns of hold slack at the fast corner, on the same
-scan_in[4] path as in func (section Port budgets).
+run of commit e61b337 (runs/15_release.rst) shift had 6.349 ns of setup slack
+at the slow corner, from ``bridge/bus_error`` to ``ahb/hresp``, and 0.081 ns
+of hold slack at the fast corner, on the same register path as in func
+(section Open points).
 
 Capture has no constraints of its own. Both mode SDCs hold scan_en and
 test_mode constant, so the paths from scan_en to the flops, the clock gates
@@ -626,7 +651,7 @@ fast_1p32V_m40C for the cells and fast_1p32V_m55C for the SRAMs, and
 no corner of its own, so the sign-off runs the kit's three default corners
 (slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C). At fast_1p32V_m40C it read
 the SRAMs' fast_1p32V_m55C Liberty, as its timing script in the release run of
-commit 0272dbb (runs/11_release.rst) shows.
+commit e61b337 (runs/15_release.rst) shows.
 
 At the top the pairing changes nothing that the chip times. No port path of
 either mode passes through an SRAM. The only port that reaches SRAM pins is
@@ -638,40 +663,39 @@ Inside the block the colder view gives the SRAMs slightly shorter
 clock-to-output and hold times than they have at -40 C. Paths out of the SRAMs
 have a lot of hold slack, and the fast setup slack is large, so only hold at
 the SRAM inputs depends on the pairing. We timed A0's final database of the
-release run of commit 0272dbb (runs/11_release.rst) at the fast corner (func,
+release run of commit e61b337 (runs/15_release.rst) at the fast corner (func,
 flow's fast parasitics) once with each SRAM view.
 
-.. list-table:: Fast-corner hold at the SRAMs, STA of A0's final database of the release run of commit 0272dbb (runs/11_release.rst)
+.. list-table:: Fast-corner hold at the SRAMs, STA of A0's final database of the release run of commit e61b337 (runs/15_release.rst)
    :header-rows: 1
 
    * - SRAM view
      - Worst hold at SRAM inputs
      - SRAM input pins failing
-     - Library hold time at banks/g_bank[3] A_ADDR[0]
+     - Library hold time at banks/g_bank[2] A_DIN[17]
      - Worst hold from SRAM outputs
    * - fast_1p32V_m55C (as signed off)
-     - +0.085 ns
+     - +0.083 ns
      - 0 of 488
-     - 0.307 ns
-     - +1.479 ns
+     - 0.373 ns
+     - +1.370 ns
    * - typ_1p20V_25C (bound)
-     - -0.098 ns
-     - 162 of 488
-     - 0.490 ns
-     - +2.546 ns
+     - -0.144 ns
+     - 118 of 488
+     - 0.599 ns
+     - +2.439 ns
 
 The typical view is far from the truth at 1.32 V, and it only shows how
 strongly the SRAM input checks follow the view. If the hold time is taken as
 linear in temperature between the two views, -40 C adds 15/80 of the
-difference. That is 0.034 ns at ``curves/g_table[3]`` A_ADDR[7], the worst
-input (+0.085 ns with the -55 C view), 0.034 ns at ``banks/g_bank[3]``
-A_ADDR[0] (+0.324 ns), 0.026 ns at ``curves/g_table[2]`` A_DIN[11]
-(+0.092 ns) and 0.016 ns at ``banks/g_bank[2]`` A_REN (+0.112 ns). This
-overstates the step, because the typical view is also at the lower voltage.
-The worst input would keep about 0.05 ns of slack and the others at least
-0.065 ns. This is an estimate, because the kit has no view to measure it. A
-chip that times the block flat, or holds SRAMs of its own, should pair its
-fast corner the same way and keep a margin of that size at SRAM inputs.
+difference. That is 0.043 ns at ``banks/g_bank[2]`` A_DIN[17], the worst
+input (+0.083 ns with the -55 C view), and at most 0.043 ns at any SRAM
+input. This overstates the step, because the typical view is also at the
+lower voltage. The worst input would keep about 0.041 ns of slack, and no
+input less. This is an estimate, because the kit has no view to
+measure it. A chip that times the block flat, or holds SRAMs of its own,
+should pair its fast corner the same way and keep a margin of that size at
+SRAM inputs.
 
 Views
 =====
@@ -733,7 +757,7 @@ corner's libraries loaded, because with several corners loaded the fast view
 takes the slow clock-to-output times. The views are written from the func
 constraints with the port drivers left out, so the chip supplies its own, and
 with the clock source latency at 0. They carry the insertion delay of the
-block's own trees. The release run of commit 0272dbb (runs/11_release.rst)
+block's own trees. The release run of commit e61b337 (runs/15_release.rst)
 wrote both sets, and the figures in these notes come from those files.
 
 The A1 sign-off configuration holds the base layers, placement, clock tree,
@@ -744,8 +768,8 @@ included. Run on the two GDS of that run, the comparison found the 8 base
 layers identical and changes on Metal1 to Metal5 and Via1 to Via4 only. The A1
 change adds logic only between two registers, and REV is a constant, but the
 router also moved a few nets beside the changed ones. The boundary arcs of the
-A1 views therefore differ from A0's by up to 0.06 ns (ink_data[37] at the slow
-corner). Each GDS goes with the timing views, netlist and parasitics of its
+A1 views therefore differ from A0's by up to 0.037 ns (ink_data[57] at the
+slow corner). Each GDS goes with the timing views, netlist and parasitics of its
 own stepping.
 
 Spares and metal-only changes
@@ -771,20 +795,20 @@ gates are marked dont_touch, so repair leaves them in place and at their size.
    * - B, gate group
      - sg13g2_nand2_1, sg13g2_nor2_1, sg13g2_nor4_1, sg13g2_and2_1,
        sg13g2_a21oi_1, sg13g2_inv_1, sg13g2_tielo
-     - 139
+     - 140
      - 51
 
 The groups stand on a staggered grid of 93 um along a row and 80 um between
 rows, the two types alternating. The spare stage adds a group at any placed
-cell, port pin or point of the free core still out of reach, which gave 49
-of the 278 groups in A0. The spare flops are clocked by
+cell, port pin or point of the free core still out of reach, which gave 50
+of the 279 groups in A0. The spare flops are clocked by
 pclk from clock-tree leaves and are stitched into the chains (their scan
 enable is scan_en), so a change can use one without touching the clock tree or
 the chains. Its D pin sits on the tie-low and its reset on the tie-high.
 
-A0 of the release run of commit 0272dbb (runs/11_release.rst) holds 278 groups
-with 1,807 cells, 3.23% of the final standard-cell area of 742,287 um2. The
-farthest cell stands 70.3 um from a group against the specification's 75 um,
+A0 of the release run of commit e61b337 (runs/15_release.rst) holds 279 groups
+with 1,814 cells, 3.39% of the final standard-cell area of 709,142 um2. The
+farthest cell stands 68.9 um from a group against the specification's 75 um,
 and the project's spare check passed on A0 and A1.
 
 A metal-only change uses the spares as follows.
@@ -804,7 +828,7 @@ A metal-only change uses the spares as follows.
 The east region holds 51 each of NOR4, NAND2 and AND2 for the A1 zeroing,
 which needs 12, 6 and 12. A1 uses the cells below, 31 spare cells in all.
 
-.. list-table:: Spare cells used by A1, the release run of commit 0272dbb (runs/11_release.rst)
+.. list-table:: Spare cells used by A1, the release run of commit e61b337 (runs/15_release.rst)
    :header-rows: 1
    :widths: 20 46 34
 
@@ -818,36 +842,35 @@ which needs 12, 6 and 12. A1 uses the cells below, 31 spare cells in all.
      - gate groups in the east region nearest the lane's linear register
    * - zeroing, six lanes
      - 12 NOR4, 6 NAND2, 12 AND2
-     - 15 gate groups of the east region, of 51 each
+     - 17 gate groups of the east region, of 51
    * - sticky LIMITED
      - one OR2 of ``limiter/limit_hit`` and the A0 next state, into the D pin
        of ``limiter/limited``
-     - flop group ``spare_A_147`` beside the limiter, OR2 at
-       (1,561.4, 846.7) um, just west of the east region
+     - flop group ``spare_A_170`` in the east region, OR2 at
+       (1,698.7, 926.1) um
    * - ID.REV = 1
      - the AHB read-data gate of REV bit 0 moves from the bit's tie-low to
        ``revision/tie_bit[0].tie_high``, the bit's own tie-high
-     - at (1,643.5, 1,126.4) um, no spare cell
+     - tie-high at (1,651.7, 1,126.4) um, no spare cell
 
 Each REV bit has a tie-low and a tie-high of its own in the ``revision``
 block, and in A0 only the tie-low has a load, so REV needs no spare cell.
 ``limiter/limit_hit`` is kept by name in A0 with its driver and no load. The
-A1 ECO changed 111 nets on 57 cells and added, moved or resized no cell. The
-router laid new wiring on 119 nets, 9 of them beside the change, and the
-sign-off of A1 counted 120 nets routed again. Detailed routing and antenna
-checks of the ECO found no violation.
+A1 ECO changed 113 nets on 60 cells and added, moved or resized no cell. The
+router laid new wiring on 135 nets in two rounds, 23 of them beside the
+change, and the sign-off of A1 counted 136 nets routed again. Detailed
+routing and antenna checks of the ECO found no violation.
 
 The lane gates take only the functional loads of bits 1:0, and the scan
 inputs stay on the register outputs. A buffer or hold delay cell whose
 outputs reach only scan data pins is left on the register's net, so it does
-not move onto a lane gate. In the A1 netlist of the release run the hold delay
-cell ``hold8807`` is driven by ``linearize/linear_ink[20]`` (lane 2, bit 0) as
-in A0, and it drives only the scan input of the spare flop
-``spare_A_78_sdfrbp_1``. The gated bits (``a1_lane2_ink0`` and the others)
-load only the output buffer, and every scan data and scan enable pin of A1 is
-on the same net as in A0.
+not move onto a lane gate. In this build no buffer or hold delay cell sits on
+bits 1:0 of a lane register, in A0 or in A1. The gated bits
+(``a1_lane2_ink0`` and the others) load only the output buffer, and each of
+the 7,802 scan data and scan enable pins of A1 is on the same net as in
+A0.
 
-.. list-table:: Setup and hold of the changed paths, ECO report of the release run of commit 0272dbb (runs/11_release.rst), flow extraction
+.. list-table:: Setup and hold of the changed paths, ECO report of the release run of commit e61b337 (runs/15_release.rst), flow extraction
    :header-rows: 1
 
    * - Paths
@@ -856,27 +879,27 @@ on the same net as in A0.
      - A0 hold, fast
      - A1 hold, fast
    * - lane registers to any endpoint, worst of six lanes
-     - 7.096 ns
-     - 4.888 ns
-     - 0.130 ns
-     - 0.144 ns
+     - 6.959 ns
+     - 4.974 ns
+     - 0.108 ns
+     - 0.116 ns
    * - into ``limiter/limited``
-     - 7.324 ns
-     - 1.146 ns
-     - 0.211 ns
-     - 0.310 ns
+     - 7.339 ns
+     - 1.162 ns
+     - 0.224 ns
+     - 0.349 ns
    * - whole design
-     - 0.151 ns
-     - 0.151 ns
-     - 0.080 ns
-     - 0.080 ns
+     - 0.371 ns
+     - 0.371 ns
+     - 0.081 ns
+     - 0.081 ns
 
-The worst lane path runs from ``linearize/linear_ink[27]`` through the lane 2
-gates (``spare_B_95_nor4_1``, ``spare_B_79_nand2_1`` and
-``spare_B_77_and2_1``) into ``output_stage/ink_data[21]``. The three levels
-of spare gates and their wires cost 1.3 to 2.4 ns of the lane margin. The
+The worst lane path runs from ``linearize/linear_ink[56]`` through the lane 5
+gates (``spare_B_104_nor4_1``, ``spare_B_58_nand2_1`` and
+``spare_B_35_and2_1``) into ``output_stage/ink_data[50]``. The three levels
+of spare gates and their wires cost 1.1 to 2.3 ns of the lane margin. The
 LIMITED flop now also takes ``limiter/limit_hit``, whose logic leaves
-1.146 ns of setup slack at the slow corner.
+1.162 ns of setup slack at the slow corner.
 
 The spare map (``spare_map.csv``) lists every spare cell of a stepping's final
 database, one row a cell. A first comment line names the database.
@@ -904,25 +927,29 @@ database, one row a cell. A first comment line names the database.
 A gate counts as used once an input leaves the group's tie nets or its output
 drives a net. A flop counts as used once its D pin leaves them, and a tie cell
 once its net has a load outside the group. Run on the two databases of the
-release run of commit 0272dbb (runs/11_release.rst), the generator listed
-278 groups and 1,807 cells in each. All are free in A0, and 31 are in use in
+release run of commit e61b337 (runs/15_release.rst), the generator listed
+279 groups and 1,814 cells in each. All are free in A0, and 31 are in use in
 A1, which are the 30 lane gates and the OR2.
 
 Open points
 ===========
 
-Nothing here stands against a limit of the specification.
-
-- In the release run of commit 0272dbb (runs/11_release.rst) setup has
-  +0.151 ns at the slow corner (``crossbar/slot_fraction[27]`` to
-  ``g_lane[3].lane/product[3][16]``). Hold and port skew pass with almost
-  nothing to spare, +0.0027 ns on scan_in[4] at the fast corner (section Port
-  budgets) and 0.499 ns against 0.5 ns on ``output_stage/pipe_idle`` (section
-  Clocks). The sign-off of A1 gave the same figures within 0.001 ns.
+- The sign-off of A0 and of A1 in the release run of commit e61b337
+  (runs/15_release.rst) failed its DRC on one marker of rule M2.b (Metal2
+  space or notch, 0.21 um) at (1,326.72, 870.07) um, so neither stepping is
+  signed off by that run. Every other check passed on both.
+- In that run setup has +0.371 ns at the slow corner
+  (``crossbar/slot_data[201]`` to ``g_lane[2].lane/product[3][16]``). Hold has
+  +0.081 ns at the fast corner, from ``vertices/vertex_word[27]`` to the scan
+  input of ``banks/array_fraction[16]``, a path inside the block, and port
+  skew is 0.349 ns against 0.5 ns (section Clocks). The sign-off of A1 gave
+  the same figures within 0.001 ns.
 - Capture mode has no SDC, so scan_en and test_mode are not timed (section
   Scan and test).
 - Hold at the SRAM inputs at -40 C rests on the -55 C SRAM view and on the
   estimate in section SRAM corners.
 - Density was not checked, and the block's TopMetal1 covers 8.6% of its area.
+- The maximum streaming power of release 1.1 is measured apart from the
+  sign-off (section Operating power, MAXPOWER).
 - The views set no pin limits, and their clock tree paths do not follow the
   chip's clock slew (sections Clocks and Port budgets).
