@@ -483,8 +483,9 @@ came up while the change was built.
        reads REN only with MEN high. The product is then MEN's duty. The
        kit's typical Liberty prices REN high with MEN low at 0.354 pJ a
        cycle, about 0.03 mW a bank on the workload (estimate).
-     - The sign-off's power on the release 1.1 build (run record 15), beside
-       ``make power-breakdown``'s count of the reads from MEN's duty.
+     - The sign-off's power on the release 1.1 builds (run record 15):
+       43.10 mW on the build of 06ed4ba, 42.88 mW with the reads priced
+       from MEN's duty alone by ``make power-breakdown``.
    * - 34
      - The rotation s0, registered once in binary at edge 7 and decoded
        after its register, drove the select of all 300 slot multiplexer bits
@@ -494,5 +495,28 @@ came up while the change was built.
      - medium
      - Edge 7 registers s0 one-hot, one kept copy of five bits for each
        vertex slot, so that a register drives 60 select bits of its own slot.
-     - Bench and equivalence of the release 1.1 build; setup before the ECO
-       in run record 15.
+     - Bench and equivalence of the release 1.1 builds; setup before the
+       ECO +0.498 ns on the build of 06ed4ba and +0.376 ns on that of
+       e61b337 (run record 15); ``make check-fraction-copies`` counts the 25
+       select flops and refuses a netlist with merged copies.
+   * - 35
+     - The SRAM clock stage took any tree net with room as a tap, the
+       private net of another SRAM's clock buffer too. On the build of
+       06ed4ba bank 4's buffer hung on bank 1's net, 538 um away, and bank
+       1's A_CLK had 0.669 ns of slew at the slow corner after routing
+       (sign-off limit 0.595 ns); the placement estimate gave 0.053 ns.
+     - high
+     - A net that drives an SRAM clock pin is no tap (``flow/cts.tcl``).
+     - The electrical check of the release run (run record 15): every SRAM
+       clock pin at 0.063 ns or less.
+   * - 36
+     - The detailed router's checker passes a 5 nm jog beside a via stack
+       that leaves a Metal2 corner 0.2099 um from another, which the kit's
+       M2.b (0.21 um) refuses. The release run of e61b337 failed the
+       sign-off's DRC on it (net g_lane[1].lane/_2221_).
+     - high
+     - A DRC repair stage after the ECO runs the kit's Metal and Via tables
+       on the routed database's GDS and routes the nets at each marker
+       again, up to three rounds, else the flow stops.
+     - The DRC of the release run (run record 15). The A1 ECO has no such
+       stage; its routing is judged by the sign-off's DRC alone.

@@ -13,21 +13,22 @@ place, and each GDS goes with the timing views of its own stepping. What is
 seen at the ports and registers is given in *Unimak-CSE interface*, and the
 design in *Unimak-CSE specification*.
 
-Measured figures come from the release run of commit e61b337
-(runs/15_release.rst), the build of release 1.1. That run built A0 from
-synthesis to GDS, then A1 as a metal-only change of A0's final database, wrote
-the views of both and ran the sign-off command on each. The figures are taken
-from the two final databases, from the views written from them and from the
-sign-off reports, and they are A0's unless A1 is named. ``make
-integration-figures`` prints every one of them with the report or session
-that gave it. In this run A0 meets setup at the slow corner with +0.371 ns and
-hold at the fast corner with +0.081 ns, port skew is 0.349 ns against the
-limit of 0.5 ns, and A1 gives the same figures within 0.001 ns.
+Measured figures come from the release run of commit d85c7ea
+(runs/15_release.rst), release 1.1. That run built A0 from synthesis to GDS,
+then A1 as a metal-only change of A0's final database, wrote the views of both
+and ran the sign-off command on each. The figures are taken from the two final
+databases, from the views written from them and from the sign-off reports,
+and they are A0's unless A1 is named. ``make integration-figures`` prints
+every one of them with the report or session that gave it. In this run A0
+meets setup at the slow corner with +0.371 ns and hold at the fast corner with
++0.081 ns, port skew is 0.349 ns against the limit of 0.5 ns, and A1 gives the
+same figures within 0.001 ns.
 
-Neither stepping is signed off by this run. The sign-off command gave SIGNOFF
-FAIL on each, on one marker of the Metal2 spacing rule M2.b at
-(1,326.72, 870.07) um, the same marker in A0 and A1, and passed every other
-check. That marker and what else remains open are listed under Open points.
+Both steppings are signed off: the sign-off command gave SIGNOFF PASS on each,
+also with its release bars, and this is release 1.1. The release run of the
+commit before it, e61b337, gave the same figures but failed its DRC on one
+Metal2 corner that the flow's DRC repair stage now mends (runs/15_release.rst).
+What remains open is listed under Open points.
 
 Outline and pins
 ================
@@ -38,7 +39,7 @@ and north edges, and the south edge has none. Each edge holds its pins in
 order at a fixed pitch, each bus from bit 0 upwards, running south to north on
 the west and east edges and west to east on the north edge.
 
-.. list-table:: Signal pins, abstract of the release run of commit e61b337 (runs/15_release.rst)
+.. list-table:: Signal pins, abstract of the release run of commit d85c7ea (runs/15_release.rst)
    :header-rows: 1
    :widths: 9 45 7 9 9 21
 
@@ -89,7 +90,7 @@ Power
 The supply pins of the block are its vertical TopMetal1 straps, each pin the
 full length of its strap.
 
-.. list-table:: Supply pins, abstract of the release run of commit e61b337 (runs/15_release.rst)
+.. list-table:: Supply pins, abstract of the release run of commit d85c7ea (runs/15_release.rst)
    :header-rows: 1
 
    * - Net
@@ -120,7 +121,7 @@ alternate every 25.2 um. Inside, the straps reach the Metal1 rails, and over
 each SRAM horizontal Metal5 straps cross the macro's vertical Metal4 supply
 stripes and connect up to TopMetal1. The SRAM array supply (VDDARRAY!) joins
 VDD inside the block. The block draws nothing on TopMetal2 or TopVia2. The A0
-and A1 GDS of the release run of commit e61b337 (runs/15_release.rst) hold no
+and A1 GDS of the release run of commit d85c7ea (runs/15_release.rst) hold no
 shape on either layer (KLayout, layers 134 and 133), and the project's
 TopMetal2 check passed on both.
 
@@ -149,7 +150,7 @@ pins within the rest of the chip's budget. The sign-off analysis holds every
 TopMetal1 pin at the supply along its whole length. The drop along a pin
 between the chip's TopVia2 rows is therefore part of the chip's share.
 
-.. list-table:: Static IR drop at the typical corner while pixels stream, sign-off of the release run of commit e61b337 (runs/15_release.rst), 43.03 mW
+.. list-table:: Static IR drop at the typical corner while pixels stream, sign-off of the release run of commit d85c7ea (runs/15_release.rst), 43.03 mW
    :header-rows: 1
 
    * - Rail
@@ -175,7 +176,7 @@ The block draws 43.0 mW while pixels stream at one per pclk cycle, at the
 typical corner (1.20 V, 25 C) in func mode. This is the sign-off's figure
 over the window from the workload's first accepted pixel to its last ink,
 on the final netlist with extracted parasitics (release run of commit
-e61b337, runs/15_release.rst). A1 draws 43.08 mW. The figure depends on the
+d85c7ea, runs/15_release.rst). A1 draws 43.08 mW. The figure depends on the
 image, because a node bank or curve table is read only when its word or
 channel differs from the pixel before. Over the workload's 9,600 pixels each
 bank is read 1,778 to 1,991 times and each curve table 8,046 to 8,829 times.
@@ -184,7 +185,7 @@ run, which loads its tables for 91% of its length. It is an upper bound on
 the power while tables load with pclk running, and it is not the operating
 power.
 
-.. list-table:: A0 power by class while pixels stream, typical corner (``make power-breakdown`` on the release run of commit e61b337, runs/15_release.rst)
+.. list-table:: A0 power by class while pixels stream, typical corner (``make power-breakdown`` on the release run of commit d85c7ea, runs/15_release.rst)
    :header-rows: 1
 
    * - Class
@@ -240,9 +241,27 @@ the activity of two further streams from ``tb/power_streams_tb.sv``, 10,000
 pixels each on tables of random node words, in which nearly every pixel reads
 every SRAM (``make max-power``).
 
-MAXPOWER: the noise and alternating figures of release 1.1 and their static
-IR drop on the final database of the release run of commit e61b337
-(runs/15_release.rst) go here.
+.. list-table:: Streaming power of release 1.1 (A0, typical corner, estimates, ``make max-power`` on the final database of the release run of commit d85c7ea, runs/15_release.rst)
+   :header-rows: 1
+
+   * - Stream
+     - Power
+     - Static IR drop, VDD and VSS (flow's grid analysis)
+   * - workload, the operating point
+     - 43.03 mW
+     - 0.47% and 0.10%
+   * - noise, every channel random
+     - 101.54 mW
+     - 0.47% and 0.17%
+   * - every channel alternating between 0 and 255
+     - 102.96 mW
+     - 0.48% and 0.16%
+
+On the noise stream each SRAM is read on 99.6 to 99.8% of the pixels. The
+workload figure of this analysis equals the sign-off's to 0.01%. The flow's
+grid analysis puts its worst VDD drop at a clock buffer
+(``clkbuf_4_1_0_pclk``) on every stream, and it is not the sign-off's
+analysis, which gives 0.089% on VDD at the workload.
 
 .. list-table:: Streaming power of the previous release, 1.0.1 (A0, typical corner, estimates, runs/13_max_power.rst)
    :header-rows: 1
@@ -262,12 +281,12 @@ IR drop on the final database of the release run of commit e61b337
 
 The chip budgets its average power from the workload figure, 43.0 mW per
 engine, and sizes its supply grid and package from the maximum streaming
-power (MAXPOWER), because a page of noise or hard edges draws that for as
+power, 103.0 mW per engine (1.0.1: 109.6 mW), because a page of noise or hard edges draws that for as
 long as it streams. Both figures rest on the typical corner, and glitch power
 is not counted.
 
 TopMetal1 covers 8.6% of the block's area in the A0 and A1 GDS of the release
-run of commit e61b337 (runs/15_release.rst) (KLayout), the block carries no
+run of commit d85c7ea (runs/15_release.rst) (KLayout), the block carries no
 TopMetal1 fill, and the abstract blocks TopMetal1 for the chip. The global
 TopMetal1 density of at least 25% (TM1.c, section 5.22) must therefore be
 reached over the chip with the block at 8.6%. The sign-off DRC of that run did
@@ -300,7 +319,7 @@ other. Neither is divided or generated inside the block. Every crossing
 between them lies inside the block and is bounded there by a set_max_delay of
 8.0 ns.
 
-.. list-table:: Clock insertion delay inside the block (ns), the release run of commit e61b337 (runs/15_release.rst)
+.. list-table:: Clock insertion delay inside the block (ns), the release run of commit d85c7ea (runs/15_release.rst)
    :header-rows: 1
 
    * - Corner
@@ -312,7 +331,7 @@ between them lies inside the block and is bounded there by a set_max_delay of
      - 0.676 to 2.785
      - 0.413 to 0.429
      - 2.480
-     - 0.521
+     - 0.520
    * - typical, 1.20 V, 25 C
      - 0.435 to 1.715
      - 0.260 to 0.272
@@ -442,7 +461,7 @@ the die in one cycle to the hold copy at the west edge and to the SRAM memory
 enables (MEN), so the chip must keep within its 3.9 ns. The other ports have
 time to spare inside.
 
-.. list-table:: Port paths with the least slack, A0 sign-off of the release run of commit e61b337 (runs/15_release.rst), func
+.. list-table:: Port paths with the least slack, A0 sign-off of the release run of commit d85c7ea (runs/15_release.rst), func
    :header-rows: 1
 
    * - Check
@@ -540,7 +559,7 @@ Resets, derives the length.
 
 Inside the block both pins are bounded by a set_max_delay of 8.0 ns with hold
 left out, and the views give them setup arcs and no hold arcs. The A0 sign-off
-of the release run of commit e61b337 (runs/15_release.rst) gave 1.401 ns of
+of the release run of commit d85c7ea (runs/15_release.rst) gave 1.401 ns of
 recovery slack at the slow corner, from presetn to the first stage of its
 synchronizer. The chip can time the reset pins against those arcs or treat
 them as asynchronous.
@@ -559,7 +578,7 @@ domain, so there are no lockup latches, and no chain ends on the first stage
 of a synchronizer. The SRAMs are not on the chains, and their BIST pins are
 tied off inside the block.
 
-.. list-table:: Chains, scan report and flush check of the release run of commit e61b337 (runs/15_release.rst)
+.. list-table:: Chains, scan report and flush check of the release run of commit d85c7ea (runs/15_release.rst)
    :header-rows: 1
 
    * - Chains
@@ -609,7 +628,7 @@ While scan_en is high the clock gates pass the clock and the SRAMs see their
 memory enable low. The shift constraints (``unimak_cse_shift.sdc``) set both
 clocks to 40 ns, hold test_mode, scan_en, presetn and hresetn at 1 by case
 analysis and give every port 10 ns outside. In the A0 sign-off of the release
-run of commit e61b337 (runs/15_release.rst) shift had 6.349 ns of setup slack
+run of commit d85c7ea (runs/15_release.rst) shift had 6.349 ns of setup slack
 at the slow corner, from ``bridge/bus_error`` to ``ahb/hresp``, and 0.081 ns
 of hold slack at the fast corner, on the same register path as in func
 (section Open points).
@@ -651,7 +670,7 @@ fast_1p32V_m40C for the cells and fast_1p32V_m55C for the SRAMs, and
 no corner of its own, so the sign-off runs the kit's three default corners
 (slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C). At fast_1p32V_m40C it read
 the SRAMs' fast_1p32V_m55C Liberty, as its timing script in the release run of
-commit e61b337 (runs/15_release.rst) shows.
+commit d85c7ea (runs/15_release.rst) shows.
 
 At the top the pairing changes nothing that the chip times. No port path of
 either mode passes through an SRAM. The only port that reaches SRAM pins is
@@ -663,10 +682,10 @@ Inside the block the colder view gives the SRAMs slightly shorter
 clock-to-output and hold times than they have at -40 C. Paths out of the SRAMs
 have a lot of hold slack, and the fast setup slack is large, so only hold at
 the SRAM inputs depends on the pairing. We timed A0's final database of the
-release run of commit e61b337 (runs/15_release.rst) at the fast corner (func,
+release run of commit d85c7ea (runs/15_release.rst) at the fast corner (func,
 flow's fast parasitics) once with each SRAM view.
 
-.. list-table:: Fast-corner hold at the SRAMs, STA of A0's final database of the release run of commit e61b337 (runs/15_release.rst)
+.. list-table:: Fast-corner hold at the SRAMs, STA of A0's final database of the release run of commit d85c7ea (runs/15_release.rst)
    :header-rows: 1
 
    * - SRAM view
@@ -757,7 +776,7 @@ corner's libraries loaded, because with several corners loaded the fast view
 takes the slow clock-to-output times. The views are written from the func
 constraints with the port drivers left out, so the chip supplies its own, and
 with the clock source latency at 0. They carry the insertion delay of the
-block's own trees. The release run of commit e61b337 (runs/15_release.rst)
+block's own trees. The release run of commit d85c7ea (runs/15_release.rst)
 wrote both sets, and the figures in these notes come from those files.
 
 The A1 sign-off configuration holds the base layers, placement, clock tree,
@@ -806,7 +825,7 @@ pclk from clock-tree leaves and are stitched into the chains (their scan
 enable is scan_en), so a change can use one without touching the clock tree or
 the chains. Its D pin sits on the tie-low and its reset on the tie-high.
 
-A0 of the release run of commit e61b337 (runs/15_release.rst) holds 279 groups
+A0 of the release run of commit d85c7ea (runs/15_release.rst) holds 279 groups
 with 1,814 cells, 3.39% of the final standard-cell area of 709,142 um2. The
 farthest cell stands 68.9 um from a group against the specification's 75 um,
 and the project's spare check passed on A0 and A1.
@@ -828,7 +847,7 @@ A metal-only change uses the spares as follows.
 The east region holds 51 each of NOR4, NAND2 and AND2 for the A1 zeroing,
 which needs 12, 6 and 12. A1 uses the cells below, 31 spare cells in all.
 
-.. list-table:: Spare cells used by A1, the release run of commit e61b337 (runs/15_release.rst)
+.. list-table:: Spare cells used by A1, the release run of commit d85c7ea (runs/15_release.rst)
    :header-rows: 1
    :widths: 20 46 34
 
@@ -870,7 +889,7 @@ bits 1:0 of a lane register, in A0 or in A1. The gated bits
 the 7,802 scan data and scan enable pins of A1 is on the same net as in
 A0.
 
-.. list-table:: Setup and hold of the changed paths, ECO report of the release run of commit e61b337 (runs/15_release.rst), flow extraction
+.. list-table:: Setup and hold of the changed paths, ECO report of the release run of commit d85c7ea (runs/15_release.rst), flow extraction
    :header-rows: 1
 
    * - Paths
@@ -927,18 +946,14 @@ database, one row a cell. A first comment line names the database.
 A gate counts as used once an input leaves the group's tie nets or its output
 drives a net. A flop counts as used once its D pin leaves them, and a tie cell
 once its net has a load outside the group. Run on the two databases of the
-release run of commit e61b337 (runs/15_release.rst), the generator listed
+release run of commit d85c7ea (runs/15_release.rst), the generator listed
 279 groups and 1,814 cells in each. All are free in A0, and 31 are in use in
 A1, which are the 30 lane gates and the OR2.
 
 Open points
 ===========
 
-- The sign-off of A0 and of A1 in the release run of commit e61b337
-  (runs/15_release.rst) failed its DRC on one marker of rule M2.b (Metal2
-  space or notch, 0.21 um) at (1,326.72, 870.07) um, so neither stepping is
-  signed off by that run. Every other check passed on both.
-- In that run setup has +0.371 ns at the slow corner
+- In the release run setup has +0.371 ns at the slow corner
   (``crossbar/slot_data[201]`` to ``g_lane[2].lane/product[3][16]``). Hold has
   +0.081 ns at the fast corner, from ``vertices/vertex_word[27]`` to the scan
   input of ``banks/array_fraction[16]``, a path inside the block, and port
@@ -949,7 +964,7 @@ Open points
 - Hold at the SRAM inputs at -40 C rests on the -55 C SRAM view and on the
   estimate in section SRAM corners.
 - Density was not checked, and the block's TopMetal1 covers 8.6% of its area.
-- The maximum streaming power of release 1.1 is measured apart from the
-  sign-off (section Operating power, MAXPOWER).
+- The maximum streaming power is the project's own analysis, apart from the
+  sign-off, on the typical corner only (section Operating power).
 - The views set no pin limits, and their clock tree paths do not follow the
   chip's clock slew (sections Clocks and Port budgets).

@@ -744,7 +744,7 @@ Clocks
      - 123 flops
 
 The flop counts come from the synthesis and scan chain report of the flow run
-of commit e61b337 at 9 knots (3,671 flops in all, 123 of them on the hclk
+of commit d85c7ea at 9 knots (3,671 flops in all, 123 of them on the hclk
 chain). There is one clock gate for each knot word (54) and for CTRL and
 LIMIT, four in the request, staging, table and response logic of
 ``cfg_regs``, and 52 on the pipeline stages and the SRAM pin and table
@@ -918,7 +918,7 @@ Scan and test mode
 Every flop becomes sg13g2_sdfrbp_1 in full scan. The 17 chains are split by
 domain, 16 on pclk and 1 on hclk, so no lockup latch is needed. A chain holds
 at most 250 flops, so the 16 pclk chains hold up to 4,000 flops. In the flow
-run of commit e61b337 at 9 knots they hold 230 or 231 flops each, 3,687 in
+run of commit d85c7ea at 9 knots they hold 230 or 231 flops each, 3,687 in
 all with the spare flops, and the hclk chain holds 123. No chain ends on the first stage of a
 synchronizer. Shift runs at 40 ns on both clocks, so loading a chain of 250
 flops takes 10 us.

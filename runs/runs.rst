@@ -220,3 +220,33 @@ standard-cell area with spares, without macros.
      - 0
      - 697,722
      - 14
+   * - release 1.1 design: rotation select copies, REN held high
+     - 06ed4ba
+     - routed, GDS, views, A1 ECO, sign-off of both (failed electrical: bank 1 SRAM clock slew), --record
+     - +0.498 before ECO (flow), +0.469
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - not signed off
+     - 15
+   * - release run of e61b337: SRAM clock taps
+     - e61b337
+     - routed, GDS, views, A1 ECO, sign-off of both (failed DRC: one M2.b corner)
+     - +0.376 before ECO (flow), +0.371
+     - 0
+     - +0.081
+     - 0
+     - 0 (the sign-off: 1 M2.b)
+     - not signed off
+     - 15
+   * - release run 1.1: DRC repair stage
+     - d85c7ea
+     - routed, DRC repair, GDS, views, A1 ECO, sign-off and release of both
+     - +0.376 before ECO (flow), +0.371
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 709,142
+     - 15

@@ -10,123 +10,95 @@ metal-only respin (stepping A1).
 
 ![routed layout](runs/route_final.png)
 
-The picture is the final routed A0 database of the release 1.0 run, record 11
-(`runs/11_release.rst`), whose layout release 1.0.1 keeps: banks 0 and 1 at the north, 2 and 3 at the
+The picture is the final routed A0 database of the release 1.1 run, record 15
+(`runs/15_release.rst`): banks 0 and 1 at the north, 2 and 3 at the
 south, bank 4 in the band with the ink lanes above and below it, the curve
 tables at the west end and the output side and AHB port in the east region.
 
 ## Status
 
-Release 1.0.1 is commit 6eaff9e. It keeps the layout of release 1.0 (commit
-0272dbb) and corrects the power figure: the sign-off now judges power and
-static IR drop while pixels stream, in a window from the workload's first
-accepted pixel to its last ink, and no longer over a run that spends 91% of
-its time loading tables. `make signoff` in a fresh clone of that commit, with
-an empty build folder and pinned thread counts, gave `SIGNOFF PASS` on A0 (30
-checks) and A1 (31), every own check passed on both, and `signoff run
---release` passed on both (`runs/12_streaming_power.rst`). The final DEF
-files of A0 and A1 are identical, byte for byte, to those of a rebuild of
-release 1.0.
+Release 1.1 is commit d85c7ea; the previous release, 1.0.1, is commit
+6eaff9e and still builds from its commit. `make signoff` in a fresh clone of
+d85c7ea, with an empty build folder and pinned thread counts (8 flow, 12
+back-end threads), gave `SIGNOFF PASS` on A0 (30 checks) and A1
+(31) with the 50 mW power goal of the locked limits, every own
+check passed on both, tb/pending has no row, and `signoff run --release`
+passed on both (`runs/15_release.rst`).
 
-- Streaming power is 83.29 mW on A0 and 83.34 mW on A1 at the typical
-  corner, against the 10.19 mW whole-run average that 1.0 reported. SRAM
-  reads draw 55% of it, the clock tree with its gates and dummy loads 17%,
-  register clock pins and internal power 16% and combinational logic 11%
-  (`make power-breakdown`, `runs/12_streaming_power.rst`). The static IR
-  drop at that power is 0.102% on VDD and 0.067% on VSS.
-- The hand-off views hold one SDC for each mode and corner, with the port
-  budgets as plain delays against the stepping's mean clock arrival. `make
-  views` and `make a1-views` read each in a plain OpenSTA session with only
-  the views and the kit, and time every port path within 0.1 ps of the
-  sign-off constraints.
+- Streaming power is 43.03 mW on A0 and 43.08 mW on A1 at
+  the typical corner, against 83.29 mW at 1.0.1. A pixel skips every node
+  bank and curve table read whose word equals the previous pixel's (79 to 81%
+  of bank reads on the workload), REN is held high so that MEN alone strobes
+  an access and the sign-off prices the reads at their rate, and the clock
+  tree is built for power: leaves of at most eight registers on
+  sg13g2_buf_2, each leaf directly on its clock gate, no delay chains or
+  dummy loads (clock network 6.43 mW, 13.76 mW at 1.0.1).
+- The maximum streaming power is 102.96 mW (every channel alternating between 0 and 255; noise 101.54 mW), against 109.55 mW at 1.0.1 (`make max-power`, an
+  estimate on the typical corner); the chip sizes its grid and package from
+  it and budgets the average from the workload figure.
+- The worst paths of 1.0.1 are removed in the RTL: the slot-stage fractions
+  stand in two kept copies and rotation s0 in five one-hot copies, one per
+  vertex slot. Setup before the ECO is +0.376 ns (1.0.1: -0.316 ns), after it
+  +0.371 ns; hold at the fast corner +0.081 ns (1.0.1: +0.0027
+  ns); port skew 0.349 ns (1.0.1: 0.499 ns).
+- The flow gained a DRC repair stage after the ECO (the kit's Metal and Via
+  tables on the routed GDS, nets at a marker routed again), because the
+  release run of e61b337 failed the sign-off's DRC on one M2.b corner that the
+  router's checker passed.
 
-### Release 1.1, in progress
+Open, without a sign-off target behind it:
 
-Release 1.1 lowers the streaming power under the 50 mW goal of the locked
-limits. A pixel skips every node bank and curve table read whose word equals
-the previous pixel's, the clock tree is built for power (leaves of at most
-eight registers on sg13g2_buf_2, each leaf directly on its clock gate, no
-delay chains or dummy loads), the slot-stage fractions stand in two copies,
-and ties share cells at placement. The first whole build of it (commit
-f64fbc6, with the A1 ECO of 5aed159, `runs/14_power_recovery.rst`) gave
-`SIGNOFF PASS` on A0 (29 checks) and A1 (30) with every own check passing, at 35.57 mW by the sign-off and 42.43 mW with
-the SRAM reads priced from their counts (`make power-breakdown`), against
-83.29 mW at 1.0.1. The clock network draws 6.29 mW (13.76 mW at 1.0.1), setup
-is +0.125 ns, hold +0.084 ns and port skew 0.439 ns. The maximum streaming
-power of that build is 101.88 mW (every channel alternating between 0 and
-255, `make max-power`, an estimate). Release 1.1 is not declared: its
-release run has not been made, and tb/pending holds one row.
+- The A1 ECO has no DRC repair stage; its rerouted nets are judged by the
+  sign-off's DRC alone.
+- Against the SRAM enable registers the SRAM clock lead is down to 0.452 ns;
+  the specification's 0.8 ns lead over the address and write-data registers
+  holds (0.862 ns or more).
+- The sign-off command's DRC ran without the kit's extra rules, which it
+  leaves out of a release of over 10,000 cells, and without a density check
+  (its own notes).
 
-- The sign-off prices an SRAM read by the product of the MEN and REN
-  probabilities. With the read skip they are one signal high in a fifth of
-  the cycles, so the node bank reads come out five times too low and
-  power_mw reads 35.57 mW. `make power-breakdown` counts the reads from
-  MEN's activity and stands in (42.43 mW). The row in tb/pending says so.
-- The routed database before the ECO misses setup by 0.429 ns (goal 0.1 ns).
-  The worst path is now the crossbar's rotation select, decoded after
-  `banks/read_rotation` and fanned out to 300 multiplexer bits.
+Known weaknesses of the project's own tests:
 
-Still open from release 1.0.1, without a sign-off target behind it:
-
-- The routed database misses setup before the ECO (-0.316 ns, TNS
-  -6.55 ns), and three scripted ECO rounds bring it to +0.151 ns. The goal
-  of an ECO that mends only tens of picoseconds is not met.
-- Hold at the fast corner passes by 2.7 ps on `scan_in[4]` to
-  `crossbar/slot_data[56]`, and port skew by 1.2 ps on
-  `output_stage/pipe_idle` (0.499 ns against 0.5 ns). Any later change of
-  the back end can tip either.
-- Power is reported, not yet lowered. The clock-leaf structure of power
-  review finding 16 and the bench file for power-only enables of finding 17
-  (`doc/design_review.rst`) wait for the power recovery work. Seven clock
-  buffers that the first ECO round put on antenna diodes (0.031 mW) stay in
-  the 1.0 layout.
-
-The sign-off command's DRC ran without the kit's extra rules, which it leaves
-out of a release of over 10,000 cells, and without a density check (its own
-notes). Known weaknesses of the project's own tests:
-
-- The scan flush compares patterns, so it proves no chain. With even random
-  bits it passed an A1 netlist whose ECO had moved a scan connection onto the
-  lane 2 zero gate (record 10). Half of each pattern is now sparse ones in
-  zeros, and the flush fails that netlist (chain 2) while it passes A0 and
-  the fixed A1 (commit c1b1026).
+- The scan flush compares patterns, so it proves no chain. Half of each
+  pattern is sparse ones in zeros, and the flush fails a netlist whose ECO
+  moved a scan connection onto a lane zero gate (record 10).
 - The A1 bench derives the pclk edge at which a STATUS clear takes effect
   from the clear's answer, assuming a crossing without delay as in every
-  simulation the project runs. It fails a planted clear-wins LIMITED flop
-  (sweep trial 8) and passes the A1 RTL (`make
-  a1-bench`). A simulation with more than about 3 ns of delay on the
-  acknowledge crossing would move the answer by one hclk edge and fail the
-  bench on a correct design.
+  simulation the project runs; a simulation with more than about 3 ns of
+  delay on the acknowledge crossing would fail it on a correct design.
+- The bound read-skip checks run in a second bench, because the sign-off
+  refuses a bind in the design's own; they do not count at a release, and the
+  mutant check cannot see them (design review row 30).
 - The power figures come from a simulation without cell delays, so glitch
   power is left out, and the SRAM shares rest on the kit's typical SRAM
   Liberty only.
 
-Every figure below comes from the release run of commit 6eaff9e (record 12),
-which reproduced each figure of release 1.0 (record 11) but the power and the
-IR drop.
+Every figure below comes from the release run of commit d85c7ea (record
+15).
 
 | target | specification | A0 | A1 | run |
 |---|---|---|---|---|
-| throughput | at least 108 Mpixel/s | 114.94 Mpixel/s | 114.94 Mpixel/s | bench `test=workload`, record 12 |
-| line rate | at least 45,000 lines/s | 47,890 lines/s | 47,890 lines/s | bench `test=workload`, record 12 |
-| latency | at most 16 pclk cycles | 14 cycles | 14 cycles | bench `test=workload`, record 12 |
-| bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 11 runs, 99.23% and 99.21%, 30 of 30 and 20 of 20 | 11 runs, 99.23% and 99.22%, 30 of 30 and 20 of 20 | sign-off, record 12 |
-| pclk setup, slow corner | 8.70 ns with 0.26 ns uncertainty and 5% OCV | +0.151 ns | +0.151 ns | sign-off, record 12 |
-| hold, every corner | 50 ps uncertainty | +0.0027 ns | +0.0026 ns | sign-off, record 12 |
-| port skew | 0.5 ns at port registers | 0.499 ns | 0.499 ns | sign-off, record 12 |
-| slew, capacitance, fanout, port buffers | the Liberty limits, a buffer at every port | met | met | sign-off, record 12 |
-| utilization | 56% with spares, judged at placement | 56.93% placed, 59.4% final | same cells | `make check-utilization`; final from the sign-off |
-| die area | at most 2,760,000 um2 | 2,754,216 um2 | same | sign-off goal, record 12 |
-| spares | 3.0 to 3.5% of cell area, every cell within 75 um | 3.23%, 70.3 um | 3.23%, 70.3 um | `make check-spares`, record 12 |
-| A1 change | spares only, base layers untouched | | 31 spares, 0 cells added, removed, moved or resized, 119 nets routed again, base layers equal | ECO report, sign-off frozen and goals, `make check-layers-a0-a1`, record 12 |
-| A1 reserve | 2.5 ns slack, linear register to output buffer | 7.10 ns (worst lane) | 4.89 to 5.87 ns | ECO report `a1_eco.rpt`, record 12 |
-| static IR drop | under 3% per rail, at the streaming power | 0.102% VDD, 0.067% VSS | 0.102% VDD, 0.067% VSS | sign-off, record 12 |
+| throughput | at least 108 Mpixel/s | 114.94 Mpixel/s | 114.94 Mpixel/s | bench `test=workload`, record 15 |
+| line rate | at least 45,000 lines/s | 47,890 lines/s | 47,890 lines/s | bench `test=workload`, record 15 |
+| latency | at most 16 pclk cycles | 14 cycles | 14 cycles | bench `test=workload`, record 15 |
+| bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 11 runs, 99.3% and 99.2%, 100% and 100% | 11 runs, bench, coverage and mutants pass | sign-off, record 15 |
+| streaming power | at most 50 mW (goal of the locked limits) | 43.03 mW at typical: bank reads 8.04 and curve reads 5.81 (estimates), clock network 6.43, registers 14.02, combinational and hold cells 8.02, spares 0.71, leakage 0.01 (1.0.1: 83.29 mW) | 43.08 mW | sign-off and `make power-breakdown`, record 15 |
+| maximum streaming power | none set; the chip sizes its grid from it | 102.96 mW alternating, 101.54 mW noise (estimates; 1.0.1: 109.55 mW) | not measured | `make max-power`, record 15 |
+| pclk setup, slow corner | 8.70 ns with 0.26 ns uncertainty and 5% OCV | +0.371 ns (+0.376 ns before the ECO) | +0.371 ns | sign-off and flow, record 15 |
+| hold, every corner | 50 ps uncertainty | +0.081 ns | +0.081 ns | sign-off, record 15 |
+| port skew | 0.5 ns at port registers | 0.349 ns | 0.349 ns | sign-off, record 15 |
+| slew, capacitance, fanout, port buffers | the Liberty limits, a buffer at every port | met | met | sign-off, record 15 |
+| utilization | 56% with spares, judged at placement | 56.82% placed | same cells | `make check-utilization`, record 15 |
+| die area | at most 2,760,000 um2 | 2,754,216 um2 | same | sign-off goal, record 15 |
+| spares | 3.0 to 3.5% of cell area, every cell within 75 um | 3.39%, 68.9 um | 3.39%, 68.9 um | `make check-spares`, record 15 |
+| A1 change | spares only, base layers untouched | | 31 spares, 0 cells added, removed, moved or resized, 136 nets routed again, base layers equal | ECO report, sign-off frozen and goals, `make check-layers-a0-a1`, record 15 |
+| A1 reserve | 2.5 ns slack, linear register to output buffer | 6.96 ns (worst lane) | 4.97 to 6.14 ns | ECO report `a1_eco.rpt`, record 15 |
+| static IR drop | under 3% per rail, at the streaming power | 0.089% VDD, 0.054% VSS (flow's grid at the maximum: 0.48% and 0.17%) | 0.089% VDD | sign-off, `make max-power`, record 15 |
 | routing layers | signals Metal1 to Metal5, nothing on TopMetal2 | met | met | sign-off routing; `make check-tm2` |
-| scan | full scan, chains of at most 250 flops | 17 chains, 3,736 cells, longest 226, all flushed | same | `scripts/scan_flush.py`, record 12 |
-| four-state reset | no control output unknown after reset | 0 unknown of 396 samples | 0 unknown of 396 samples | `scripts/fourstate_reset.py`, record 12 |
-| DRC, LVS | no marker, every pin matched | both pass | both pass | sign-off, record 12 |
-| standard-cell area | none set | 742,287 um2 (+9.9% over placement) | same | `make area-growth`, record 12 |
-| power | none set; judged while pixels stream | 83.29 mW at typical: SRAM reads 46.02 (estimate), clock tree, gates and dummy loads 13.76, registers 14.02, combinational and hold cells 8.77, spares 0.71, leakage 0.01 (1.0 whole-run average 10.19 mW) | 83.34 mW | sign-off and `make power-breakdown`, record 12 |
+| scan | full scan, chains of at most 250 flops | 17 chains, 3,810 cells, longest 231, all flushed | same | `scripts/scan_flush.py`, record 15 |
+| four-state reset | no control output unknown after reset | 0 unknown of 396 samples | 0 unknown of 396 samples | `scripts/fourstate_reset.py`, record 15 |
+| DRC, LVS | no marker, every pin matched | both pass | both pass | sign-off, record 15 |
+| standard-cell area | none set | 709,142 um2 | same | sign-off, record 15 |
 
 Run records and the run table are in `runs/`.
 
@@ -177,10 +149,11 @@ counts as signed off.
 | `make ci` | the test command: model checks, vectors, `signoff --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, and `signoff --early` on the placed database |
 | `make bench` | lock, design and bench checks alone |
 | `make place` | synthesis to the placed database `build/flow/8_place.odb` |
-| `make finish` | clock tree, routing and GDS |
+| `make finish` | clock tree, routing, ECO rounds, DRC repair and GDS |
 | `make views` | A0 hand-off views in `build/views/a0` (GDS, LEF, Liberty per corner, Verilog, SPEF per corner, SDC per mode and corner, each read in a plain OpenSTA session) |
 | `make a1-bench` | A1 sources, then lock, design, bench, coverage and mutants on the A1 RTL |
 | `make a1-eco a1-views spare-map` | A1 as a metal-only ECO of A0's final database, its views in `build/views/a1`, the spare map of both |
+| `make integration-figures` | every measured figure of the integration notes from a finished build (`INTEGRATION_BUILD`), one corner a session |
 | `make power-breakdown` | the sign-off's A0 power by class, with the SRAM check against the Liberty and the reads counted from the enable activity |
 | `make max-power` | power and static IR drop of the final database on a noise stream and a stream alternating 0 and 255 (`tb/power_streams_tb.sv`) |
 | `make clock-tree-report` | tree cells, insertion delay, skew, clock-pin slew and port-register spread of the final database per corner |
@@ -188,4 +161,4 @@ counts as signed off.
 | `make area-growth` | standard-cell area from placement to the final database, by the step that added each cell |
 | `make signoff` | every stage of A0 and A1 from a clean checkout, the sign-off command on both and the project's own checks on both |
 
-`.ci/run` installs what is missing and calls `make ci`. From a fresh clone of commit 2f3f995 with an empty home folder it passed in 5 min 2 s.
+`.ci/run` installs what is missing and calls `make ci`. From a fresh clone of commit d85c7ea with an empty home folder it passed in 6 min 2 s, beside the release run.
