@@ -127,7 +127,7 @@ failing test.
 | `model/` | bit-exact Python model, node-map check, vector generator |
 | `tests/cases/` | vectors written by `model/gen_cases.py` |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | ORFS synthesis settings and the Tcl stages from floorplan to GDS, ECO and views |
+| `flow/` | ORFS synthesis settings and the Tcl stages from floorplan to GDS, ECO, DRC repair and views |
 | `scripts/` | the project's own checks (floorplan, scan flush, four-state reset, spares, utilization, TopMetal2, clock slew, A0/A1 layers) |
 | `eco/` | stepping A1: RTL, model and bench patches, A1 synthesis, the metal-only ECO, spare map |
 | `signoff/` | sign-off configurations of both steppings and the locked limits |
@@ -161,4 +161,4 @@ counts as signed off.
 | `make area-growth` | standard-cell area from placement to the final database, by the step that added each cell |
 | `make signoff` | every stage of A0 and A1 from a clean checkout, the sign-off command on both and the project's own checks on both |
 
-`.ci/run` installs what is missing and calls `make ci`. From a fresh clone of commit d85c7ea with an empty home folder it passed in 6 min 2 s, beside the release run.
+`.ci/run` installs what is missing and calls `make ci`. From a fresh clone of commit 5d346fc with an empty home folder it passed in 4 min 13 s.
