@@ -3,6 +3,7 @@ module ahb_slave (
   input  logic        hclk,
   input  logic        hrst_n,
   input  logic        hrst_sync_n,
+  input  logic        test_mode,
   input  logic        hsel,
   input  logic [15:0] haddr,
   input  logic [1:0]  htrans,
@@ -68,6 +69,32 @@ module ahb_slave (
     end
   end
 
+  // WRITE DATA
+  // hwdata is registered at the first hclk edge of the data phase. In func mode a bridge access
+  // launches two edges later at the earliest, when hrst_sync_n shows hresetn as sampled at or after
+  // that edge, so a launch never carries write data driven by a manager in reset. In test_mode
+  // hrst_sync_n is the pin itself, and a launch at the first edge takes hwdata as that edge samples
+  // it. Like the capture flops, these have no reset.
+  logic [1:0]  data_age;     // hclk edges since the address phase was captured, held at 3
+  logic [31:0] write_data;
+  logic        data_taken;   // hwdata is sampled at this edge or was, with hresetn seen high since
+
+  always_ff @(posedge hclk) begin
+    if (hready) begin
+      data_age <= selected ? 2'd0 : 2'd3;
+    end else if (data_age != 2'd3) begin
+      data_age <= data_age + 2'd1;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (data_age == 2'd0) begin
+      write_data <= hwdata;
+    end
+  end
+
+  assign data_taken = test_mode | data_age[1];
+
   // DECODE
   logic legal;
   logic at_id;
@@ -99,7 +126,7 @@ module ahb_slave (
   logic   start;
 
   assign start = capture_valid && hrst_sync_n && (phase == PHASE_IDLE);
-  assign bus_req = start && to_bridge && bus_ready;
+  assign bus_req = start && to_bridge && bus_ready && data_taken;
 
   always_comb begin
     phase_next = phase;
@@ -181,9 +208,8 @@ module ahb_slave (
   assign hrdata = read_data;
 
   // BRIDGE REQUEST
-  // Write data is stable for the whole data phase, so the bridge takes it straight from the bus.
   assign bus_addr = capture_addr;
   assign bus_write = capture_write;
-  assign bus_wdata = hwdata;
+  assign bus_wdata = (data_age == 2'd0) ? hwdata : write_data;
 
 endmodule

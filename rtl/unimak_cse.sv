@@ -114,6 +114,7 @@ module unimak_cse #(
     .hclk         (hclk),
     .hrst_n       (hrst_n),
     .hrst_sync_n  (hrst_sync_n),
+    .test_mode    (test_mode),
     .hsel         (hsel),
     .haddr        (haddr),
     .htrans       (htrans),

@@ -34,6 +34,9 @@ module ahb_master (
     hwdata = '0;
   end
 
+  // A manager in reset drives the reset value of its write-data register
+  always @(negedge hresetn) hwdata = '0;
+
   task automatic fail(input string message);
     failures++;
     if (failures <= 40) $display("FAIL %0.1f ns ahb_master: %s", $realtime, message);
