@@ -270,10 +270,11 @@ with ERROR and changes nothing.
   hreadyout high. An access that ends with ERROR changes nothing, except for
   the node staging bit as given in section Node writes.
 
-hwdata is taken in the data phase. hrdata is valid in the cycle that ends an
-OKAY read, and its value in other cycles is not specified. Unused bits read as
-0, and unused write bits are ignored. The subordinate serves one transfer at a
-time and holds the bus with wait states until it is answered.
+hwdata is taken at the first hclk edge of the data phase. hrdata is valid in
+the cycle that ends an OKAY read, and its value in other cycles is not
+specified. Unused bits read as 0, and unused write bits are ignored. The
+subordinate serves one transfer at a time and holds the bus with wait states
+until it is answered.
 
 Register map
 ------------
@@ -596,10 +597,30 @@ Accesses during a reset
   is still in reset, which is only possible during the release, is held with
   hreadyout low and served once the domain is out of reset.
 - A transfer in progress when hresetn falls is abandoned, because the master
-  is reset with the subordinate. If it had already passed to the pclk side,
-  it still completes there with its own address and data, and its response is
-  dropped. The next access to the pclk side waits until that request has been
-  answered.
+  is reset with the subordinate, unless it has passed to the pclk side. An
+  access passes to the pclk side at the hclk edge that launches its request,
+  with its address and the hwdata taken at the first hclk edge of its data
+  phase.
+
+  - In func mode the launch comes at the third hclk edge after the address
+    phase at the earliest, and only if hresetn was high at the hclk edge two
+    before it. An access captured at least 4 pclk cycles after the previous
+    pclk-side access ended launches at that third edge, so it completes if
+    hresetn falls after the first hclk edge of its data phase and is abandoned
+    if it falls before. Otherwise its launch may wait for that access's
+    request to return, up to 4 pclk plus 4 hclk cycles after it ended, and a
+    fall before the hclk edge two before the launch abandons it too. A fall
+    at the deciding edge has either outcome.
+  - In test_mode the launch comes at the first hclk edge of the data phase at
+    the earliest, or later while the previous request returns, and only if
+    hresetn is high at the launch edge. The access completes if hresetn falls
+    after its launch and is abandoned if it falls before.
+
+  An access that has passed to the pclk side completes there with its own
+  address and data, and its response is dropped. One that has not is never
+  launched, so no register or table word takes a value that a manager in
+  reset drove. The next access to the pclk side waits until a passed request
+  has been answered.
 
 First access after a reset
 --------------------------
@@ -611,10 +632,12 @@ First access after a reset
   access to the pclk side also waits for a request that was in flight when
   hresetn fell.
 - In func mode an access whose address phase is captured at an hclk edge
-  after presetn has risen is served normally. Its request takes at least one
-  hclk cycle to launch and one more pclk cycle to cross, 18.7 ns, and the pclk
-  side is out of reset two pclk edges (17.4 ns) after presetn rises.
-  *Unimak-CSE specification*, section Resets, gives the margin.
+  after presetn has risen is served normally. Its request launches at least
+  three hclk cycles (30 ns) after the capture and is served no earlier than
+  the third pclk edge after the launch, and the pclk side is out of reset at
+  the third pclk edge after presetn rises at the latest, so one pclk edge
+  between the release and the launch is enough. *Unimak-CSE specification*,
+  section Resets, gives the margin.
 - An access whose request reaches the pclk side while that side is still in
   reset ends with ERROR and changes nothing. An access launched in the cycles
   around the release of presetn therefore ends with ERROR or is served

@@ -661,11 +661,17 @@ ack_level. Each level reaches the other domain through a two-flop
 synchronizer, as req_sync in pclk and ack_sync in hclk. An access goes
 through four steps.
 
-#. Launch. The hclk half launches only while hrst_sync_n is high and both
-   req_level and ack_sync are low. At the launch edge it loads the request
-   payload (address, write flag, write data) and raises req_level. The launch
-   comes one hclk edge after the address phase at the earliest, for reads and
-   writes alike, because the write data arrives in the data phase.
+#. Launch. ``ahb_slave`` registers hwdata at the first hclk edge of the data
+   phase. The hclk half launches only while hrst_sync_n is high and both
+   req_level and ack_sync are low. In func mode it launches no earlier than
+   two hclk edges after that first edge, when hrst_sync_n shows hresetn as
+   sampled at or after it, so a launch never carries write data driven by a
+   manager in reset. In test_mode, where hrst_sync_n is the pin, it may launch
+   at that first edge, and then takes hwdata as that edge samples it. At the
+   launch edge it loads the request payload (address, write flag, write data)
+   and raises req_level. The launch therefore comes three hclk edges after the
+   address phase at the earliest in func mode and one in test_mode, for reads
+   and writes alike.
 #. Serve. When req_sync is high, ack_level is low, no service is in progress
    and prst_sync_n is high, the pclk half passes the request to ``cfg_regs``
    as a one-cycle cfg_req. When cfg_done arrives, it writes the response
@@ -834,12 +840,17 @@ Each reset alone
   prst_sync_n falls loses its service, since ``cfg_regs`` is cleared, and is
   then echoed.
 - hresetn alone resets the AHB subordinate. A transfer captured before the
-  reset is dropped once hrst_sync_n is low, so the AHB transfer is abandoned.
-  A request already launched is served in pclk with its stable payload, and
-  its handshake completes while the hclk half is in reset, with the response
-  discarded. After release the hclk half launches only when req_level and
-  ack_sync are both low, which is after that handshake has finished. Pixels
-  keep flowing, and the pclk registers and tables are untouched.
+  reset is dropped once hrst_sync_n is low, so the AHB transfer is abandoned,
+  unless its request was launched. A launch needs hresetn high at an hclk edge
+  at or after the one that took the write data (in func mode seen through
+  hrst_sync_n two edges later), so a launched request carries write data that
+  the manager drove while hresetn was high. A transfer not launched changes
+  nothing. A request already launched is served in pclk with its stable
+  payload, and its handshake completes while the hclk half is in reset, with
+  the response discarded. After release the hclk half launches only when
+  req_level and ack_sync are both low, which is after that handshake has
+  finished. Pixels keep flowing, and the pclk registers and tables are
+  untouched.
 - Power-up needs both resets asserted together. With only one asserted, a
   request left in the other half by its power-up state could be served.
 
@@ -857,12 +868,16 @@ Accesses near presetn
 ---------------------
 
 - An access whose address phase is captured after presetn has risen is
-  served. Its request rises at least one hclk cycle after the address phase
-  and is seen in pclk at least one pclk cycle later, which is 18.7 ns after
-  the release at the earliest. prst_sync_n has risen by then, because it
-  follows the pin within two pclk edges (17.4 ns). The margin of 1.3 ns holds
-  while the presetn path into its pclk synchronizer is not slower than the
-  request level's path by more than that.
+  served. Its request rises at least three hclk cycles after the address
+  phase (30 ns in func), req_sync rises at the second pclk edge after that at
+  the earliest, and the pclk half serves it at the next edge, reading
+  prst_sync_n as the second edge left it. prst_sync_n follows the pin within
+  three pclk edges, counting one lost to metastability, so it has risen by
+  then whenever a pclk edge falls between the release and the launch. That
+  holds while the pclk period is no longer than three hclk periods, with a
+  margin of 21.3 ns in func (30 ns against 8.7 ns), as long as the presetn
+  path into its pclk synchronizer is not slower than the request level's path
+  by more than that.
 - An access whose request reaches the pclk half while prst_sync_n is low ends
   with ERROR and changes nothing.
 - An access that meets the falling edge of presetn can end either way. If it
