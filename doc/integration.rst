@@ -565,8 +565,9 @@ synchronizer. The chip can time the reset pins against those arcs or treat
 them as asynchronous.
 
 In shift both resets are held high so that the chains keep their contents. In
-test_mode the reset synchronizers are bypassed and a reset acts directly, so
-the minimum length does not apply there beyond the flops' own pulse width.
+test_mode the reset synchronizers are bypassed and a reset acts directly, and
+each reset must still stay low for at least 4 pclk plus 4 hclk cycles of the
+clocks in use, with both clocks running.
 
 Scan and test
 =============
@@ -621,7 +622,8 @@ run.
    * - capture
      - 1
      - 0
-     - free, synchronizers bypassed
+     - synchronizers bypassed, each low for at least 4 pclk plus 4 hclk
+       cycles
      - as the tester gives them
 
 While scan_en is high the clock gates pass the clock and the SRAMs see their

@@ -46,6 +46,12 @@ AHB, clock, reset and test ports on the north edge.
      - asynchronous
      - hclk domain reset, active low
 
+Either clock may run slower in func mode. The reset lengths then count cycles
+of the clocks in use, and an access captured just after presetn rises is sure
+to be served while the pclk period is no longer than three hclk periods.
+Either clock may stop in func mode. While pclk is stopped, ID and STATUS reads
+are answered and an access to the pclk side waits until pclk runs again.
+
 .. list-table:: Pixel input
    :header-rows: 1
    :widths: 16 10 8 14 52
@@ -263,8 +269,9 @@ with ERROR and changes nothing.
 - OKAY. Every OKAY response has at least one wait state, so hreadyout is low
   in the first cycle of the data phase. hresp stays low. An access to the
   pclk side takes more wait states while it crosses to pclk and back, and
-  their number depends on the phase of the two clocks and on the target. The
-  bench must accept any number.
+  their number depends on the phase of the two clocks and on the target.
+  Outside resets an access is answered within 9 hclk plus 16 pclk cycles of
+  its capture.
 - ERROR. After zero or more wait states with hresp low, an ERROR takes two
   cycles, first hresp high with hreadyout low, then hresp high with
   hreadyout high. An access that ends with ERROR changes nothing, except for
@@ -419,10 +426,10 @@ haddr[2] selects the high word.
 
 The curve and node tables are SRAMs without a reset value. Their contents are
 undefined at power-up, and both resets keep them, except the one word being
-written when presetn arrives, which is undefined. Software loads every table
-before the first pixel. The hclk copies of IDLE and LIMITED take up to three
-hclk edges to follow a change in pclk, so STATUS shows its reset value that
-much later than the reset itself.
+written when presetn arrives (for a node, all 64 bits), which is undefined.
+Software loads every table before the first pixel. The hclk copies of IDLE and
+LIMITED take up to three hclk edges to follow a change in pclk, so STATUS
+shows its reset value that much later than the reset itself.
 
 Accesses while pixels flow
 --------------------------
@@ -527,10 +534,11 @@ STATUS
 ------
 
 STATUS is read in hclk from two-flop synchronized copies of pipe_idle and of
-the LIMITED flop. A read returns the value that each copy holds when the read
-is answered, so a bit that changes during a read reads as either its old or
-its new value, never as anything else. The two bits are synchronized
-separately, and one read can combine them from slightly different pclk cycles.
+the LIMITED flop. hresetn does not reset them. A read returns the value that
+each copy holds when the read is answered, so a bit that changes during a read
+reads as either its old or its new value, never as anything else. The two bits
+are synchronized separately, and one read can combine them from slightly
+different pclk cycles.
 
 - IDLE is advisory. It lags the pipeline by up to three hclk edges. A table
   access checks the engine state itself, so a stale IDLE can only lead to an
@@ -568,7 +576,8 @@ Each reset can be asserted alone, at any time, asynchronously to both clocks.
      - reset values
      - kept
    * - curves and nodes
-     - kept, except the word being written, which is undefined
+     - kept, except the word being written (for a node, all 64 bits), which
+       is undefined
      - kept, a write already passed to pclk completes
    * - node staging
      - valid bit cleared
@@ -585,11 +594,11 @@ Accesses during a reset
   access to the pclk side, STATUS writes included, ends with ERROR and
   changes nothing.
 - An access that meets the falling edge of presetn, because it is waiting on
-  the pclk side or arrives there in the first pclk cycles of the reset, ends
-  with ERROR or with its normal response, and which of the two happens is
-  free. In both cases every pclk register holds its reset value after
-  presetn, and a table word written by that access holds the old value, the
-  new value, or, as the word being written, an undefined value.
+  the pclk side or arrives there in the first three pclk cycles of the reset,
+  ends with ERROR or with its normal response, and which of the two happens is
+  free. In both cases every pclk register holds its reset value after presetn,
+  and a table word written by that access holds the old value, the new value,
+  or, as the word being written, an undefined value.
 - During hresetn the master must drive htrans IDLE and the interconnect must
   hold hready high. The address-phase capture flops have no reset, and the
   first hclk edge with hready high clears them. With no transfer captured,
@@ -647,7 +656,9 @@ Minimum length
 --------------
 
 presetn and hresetn must each stay low for at least 4 pclk cycles plus 4 hclk
-cycles, which is 74.8 ns in func mode, with both clocks running. Both resets
+cycles, which is 74.8 ns in func mode, with both clocks running. In test_mode
+each reset must still stay low for at least 4 pclk plus 4 hclk cycles of the
+clocks in use, with both clocks running. Both resets
 may be asserted together or overlap in any way. Where they overlap, the length
 counts from the later of the two falling edges. At power-up both resets must
 be asserted together for at least that long, because the power-up state of

@@ -581,11 +581,11 @@ and last-valid is 0 in that time, so no table write can fall between two
 pixels that compare against each other. The first pixel to enter the address
 stage after presetn, or after an edge at which ENABLE was 0 or test_mode was
 1, reads every bank. A pixel that was in flight while ENABLE was 0 and enters
-after ENABLE is set again reads, and the pixel after it compares against it
-as usual. Scan shift loads last-valid like any other flop. After test mode
-every register holds scan data and the tables may have been written by a
-capture, so presetn must be asserted and the tables loaded again before
-pixels are sent.
+after ENABLE is set again reads, and the pixel after it compares against it as
+usual. Scan shift loads last-valid like any other flop. After test mode every
+register holds scan data and the tables may have been written by a capture, so
+both resets must be asserted together, as at power-up, and the tables loaded
+again before pixels are sent.
 
 On the workload run (``+test=workload``, 9,600 pixels) the five banks are read
 1,778 to 1,991 times each, so 79 to 81% of bank reads are skipped, and each
@@ -688,6 +688,14 @@ the acknowledge rises only for a request. Each payload is loaded at the edge
 where its own level rises and stays unchanged until the other side has
 answered, so the payloads carry no reset. The synchronizers carry no reset
 either.
+
+Outside resets an access ends within 9 hclk plus 16 pclk cycles of its
+capture, counting for each crossing one edge lost to metastability. Its launch
+waits up to 3 hclk plus 4 pclk cycles (its data, or the return of the request
+before it). The pclk half serves it within 4 pclk cycles of the launch, and
+answers a table access 8 pclk cycles later and any other access 2 later. The
+hclk half ends an OKAY within 5 hclk cycles of the acknowledge and an ERROR
+within 6.
 
 Two rules cover the resets. While prst_sync_n is low, the pclk half answers a
 pending request at once with the error flag set and read data 0, and nothing
@@ -914,18 +922,40 @@ for the pclk and hclk periods.
   request therefore arrives at most 3 Th + 2 Tp + 16.0 ns = 63.4 ns after the
   later fall, and 72.1 ns if a service that began before prst_sync_n fell
   ends in the same cycle as the clear reaches pclk (3 Tp in place of 2 Tp).
-  The hclk half must not sample ack_sync for a launch before then, and its
-  first such sample is the first hclk edge after hresetn rises. Otherwise a
-  late acknowledge would end the next access with the echo's ERROR while its
-  request is still served. The 74.8 ns rule covers the 72.1 ns with 2.7 ns to
-  spare.
+  The hclk half must not sample ack_sync for a launch before then. Otherwise
+  a late acknowledge would end the next access with the echo's ERROR while
+  its request is still served. A transfer captured at the first hclk edge
+  after hresetn rises launches at the fourth at the earliest, so the first
+  such sample is the second edge, more than Th after the rise, and the reset
+  must last 72.1 ns less Th, 62.1 ns. The 74.8 ns rule covers it with 12.7 ns
+  to spare.
 
 In test_mode both ``reset_sync``, the reset ``sync_2ff`` copies and the
 bridge's hclk copy of presetn are bypassed, and the internal resets follow
-the pins. A reset then acts directly, so the minimum length does not apply
-there beyond the flops' own reset pulse width, and the clocks may run at any
-rate a tester gives them (the bench runs pclk at 33.3 ns in part of the
-testmode run).
+the pins. The synchronous clears still act only at a clock edge, and the echo
+of a cleared request must still return, so in test_mode each reset must still
+stay low for at least 4 pclk plus 4 hclk cycles of the clocks in use, with
+both clocks running, counted from the later fall where the two overlap. The
+reasons are those above without the synchronizer delays.
+
+- Own domain. A pin low for 2 cycles of its clock is sampled low at one edge
+  at least, and the synchronous clears act at that edge.
+- Overlap. The request level is cleared at the first hclk edge with both pins
+  low, at most Th after the later fall, and no request is launched while
+  hresetn is low. The pclk half echoes the cleared request until req_sync has
+  seen the clear (8.0 ns and 2 Tp; no service ends while presetn is low), and
+  the echo's acknowledge needs up to 8.0 ns to reach the hclk synchronizer,
+  so the last one arrives at most Th + 2 Tp + 16.0 ns after the later fall. A
+  transfer captured at the first hclk edge after hresetn rises launches at
+  the next, with ack_sync from the synchronizer's sample at the last edge
+  before the rise, which can come up to Th before it. The pins must therefore
+  stay low for 2 Th + 2 Tp + 16.0 ns: 53.4 ns at the func periods and
+  162.6 ns at the bench's test-mode periods (pclk 33.3 ns, hclk 40 ns).
+  4 pclk plus 4 hclk cycles cover it with 2 Th + 2 Tp - 16.0 ns to spare and
+  keep one figure for both modes.
+
+The clocks may run at any rate a tester gives them (the bench runs pclk at
+33.3 ns in part of the testmode run).
 
 Scan and test mode
 ==================
@@ -939,6 +969,9 @@ synchronizer. Shift runs at 40 ns on both clocks, so loading a chain of 250
 flops takes 10 us.
 
 - test_mode bypasses the reset synchronizers.
+- With test_mode high and scan_en low the block works as in func mode, with
+  the read skip off and the resets acting directly and held for the
+  test-mode minimum length (section Minimum length).
 - The clock gates pass the clock while scan_en is high (SCE of
   sg13g2_slgcp_1 is scan_en).
 - The SRAMs see MEN low while scan_en is high (the MEN pin is the enable
