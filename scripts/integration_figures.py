@@ -320,6 +320,13 @@ def clock_model(pins, clock, path):
     return values["min_clock_tree_path"], values["max_clock_tree_path"]
 
 
+def arcs_by_key(arcs):
+    keyed = {}
+    for arc in arcs:
+        keyed.setdefault((arc[0], arc[1]), []).append(arc)
+    return keyed
+
+
 def liberty_figures(figures, views):
     a0 = {corner: read_liberty(views["a0"] / f"unimak_cse_{corner}.lib") for corner in CORNERS}
     a1 = {corner: read_liberty(views["a1"] / f"unimak_cse_{corner}.lib") for corner in CORNERS}
@@ -337,10 +344,13 @@ def liberty_figures(figures, views):
         if set(a0[corner]) != set(a1[corner]):
             raise FigureError(f"the A0 and A1 {corner} views have different pins")
         for name, (_, _, arcs) in a0[corner].items():
-            other = a1[corner][name][2]
-            if len(other) != len(arcs):
-                raise FigureError(f"pin {name} has {len(arcs)} arcs in A0's {corner} view and {len(other)} in A1's")
-            for (related, kind, tables), (_, _, tables_a1) in zip(arcs, other):
+            # Arcs pair by related pin and timing type: a view may list them in another order
+            by_key, by_key_a1 = arcs_by_key(arcs), arcs_by_key(a1[corner][name][2])
+            counts = {key: len(group) for key, group in by_key.items()}
+            if counts != {key: len(group) for key, group in by_key_a1.items()}:
+                raise FigureError(f"pin {name} has other arcs in A0's {corner} view than in A1's")
+            pairs = [pair for key, group in by_key.items() for pair in zip(group, by_key_a1[key])]
+            for (related, kind, tables), (_, _, tables_a1) in pairs:
                 for table, values in tables.items():
                     if len(tables_a1.get(table, [])) != len(values):
                         raise FigureError(f"pin {name} {kind} {table} differs in shape between A0 and A1")
