@@ -13,22 +13,19 @@ place, and each GDS goes with the timing views of its own stepping. What is
 seen at the ports and registers is given in *Unimak-CSE interface*, and the
 design in *Unimak-CSE specification*.
 
-Measured figures come from the release run of commit d85c7ea
-(runs/15_release.rst), release 1.1. That run built A0 from synthesis to GDS,
+Measured figures come from the build of commit 82a3b3d
+(runs/16_hresetn_write_data.rst). That build took A0 from synthesis to GDS,
 then A1 as a metal-only change of A0's final database, wrote the views of both
 and ran the sign-off command on each. The figures are taken from the two final
-databases, from the views written from them and from the sign-off reports,
-and they are A0's unless A1 is named. ``make integration-figures`` prints
-every one of them with the report or session that gave it. In this run A0
-meets setup at the slow corner with +0.371 ns and hold at the fast corner with
-+0.081 ns, port skew is 0.349 ns against the limit of 0.5 ns, and A1 gives the
-same figures within 0.001 ns.
+databases, from the views written from them and from the sign-off reports, and
+they are A0's unless A1 is named. ``make integration-figures`` prints every
+one of them with the report or session that gave it. In this build A0 meets
+setup at the slow corner with +0.562 ns and hold at the fast corner with
++0.080 ns, port skew is 0.402 ns against the limit of 0.5 ns, and A1 gives the
+same figures within 0.002 ns.
 
-Both steppings are signed off: the sign-off command gave SIGNOFF PASS on each,
-also with its release bars, and this is release 1.1. The release run of the
-commit before it, e61b337, gave the same figures but failed its DRC on one
-Metal2 corner that the flow's DRC repair stage now mends (runs/15_release.rst).
-What remains open is listed under Open points.
+Both steppings are signed off: the sign-off command passed every check on each
+(SIGNOFF PASS). What remains open is listed under Open points.
 
 Outline and pins
 ================
@@ -39,7 +36,7 @@ and north edges, and the south edge has none. Each edge holds its pins in
 order at a fixed pitch, each bus from bit 0 upwards, running south to north on
 the west and east edges and west to east on the north edge.
 
-.. list-table:: Signal pins, abstract of the release run of commit d85c7ea (runs/15_release.rst)
+.. list-table:: Signal pins, abstract of the build of commit 82a3b3d (runs/16_hresetn_write_data.rst)
    :header-rows: 1
    :widths: 9 45 7 9 9 21
 
@@ -90,7 +87,7 @@ Power
 The supply pins of the block are its vertical TopMetal1 straps, each pin the
 full length of its strap.
 
-.. list-table:: Supply pins, abstract of the release run of commit d85c7ea (runs/15_release.rst)
+.. list-table:: Supply pins, abstract of the build of commit 82a3b3d (runs/16_hresetn_write_data.rst)
    :header-rows: 1
 
    * - Net
@@ -121,8 +118,8 @@ alternate every 25.2 um. Inside, the straps reach the Metal1 rails, and over
 each SRAM horizontal Metal5 straps cross the macro's vertical Metal4 supply
 stripes and connect up to TopMetal1. The SRAM array supply (VDDARRAY!) joins
 VDD inside the block. The block draws nothing on TopMetal2 or TopVia2. The A0
-and A1 GDS of the release run of commit d85c7ea (runs/15_release.rst) hold no
-shape on either layer (KLayout, layers 134 and 133), and the project's
+and A1 GDS of the build of commit 82a3b3d (runs/16_hresetn_write_data.rst)
+hold no shape on either layer (KLayout, layers 134 and 133), and the project's
 TopMetal2 check passed on both.
 
 The chip joins the block from its own TopMetal2 grid. We expect TopMetal2
@@ -150,7 +147,7 @@ pins within the rest of the chip's budget. The sign-off analysis holds every
 TopMetal1 pin at the supply along its whole length. The drop along a pin
 between the chip's TopVia2 rows is therefore part of the chip's share.
 
-.. list-table:: Static IR drop at the typical corner while pixels stream, sign-off of the release run of commit d85c7ea (runs/15_release.rst), 43.03 mW
+.. list-table:: Static IR drop at the typical corner while pixels stream, sign-off of the build of commit 82a3b3d (runs/16_hresetn_write_data.rst), 43.13 mW
    :header-rows: 1
 
    * - Rail
@@ -159,24 +156,26 @@ between the chip's TopVia2 rows is therefore part of the chip's share.
      - Worst place
    * - VDD
      - 3% (36 mV)
-     - 0.089% (1.072 mV)
-     - a pclk tree buffer (``clkbuf_4_1_0_pclk``), pin at (504.9, 593.0) um
+     - 0.086% (1.031 mV)
+     - a buffer on a register's output net (``wire9497``), pin at
+       (784.8, 593.0) um
    * - VSS
      - 3% (36 mV)
-     - 0.054% (0.645 mV)
-     - the same buffer, pin at (504.9, 590.0) um
+     - 0.053% (0.638 mV)
+     - the buffer after a pclk clock gate (``gate_driver_buffer8932``), pin
+       at (782.4, 605.1) um
 
-The sign-off of A1 gave the same drops at the same cell. Release 1.0.1 gave
+The sign-off of A1 gave the same drops at the same cells. Release 1.0.1 gave
 0.102% on VDD and 0.067% on VSS at its streaming power of 83.29 mW.
 
 Operating power
 ===============
 
-The block draws 43.0 mW while pixels stream at one per pclk cycle, at the
+The block draws 43.1 mW while pixels stream at one per pclk cycle, at the
 typical corner (1.20 V, 25 C) in func mode. This is the sign-off's figure
 over the window from the workload's first accepted pixel to its last ink,
-on the final netlist with extracted parasitics (release run of commit
-d85c7ea, runs/15_release.rst). A1 draws 43.08 mW. The figure depends on the
+on the final netlist with extracted parasitics (build of commit 82a3b3d,
+runs/16_hresetn_write_data.rst). A1 draws 43.17 mW. The figure depends on the
 image, because a node bank or curve table is read only when its word or
 channel differs from the pixel before. Over the workload's 9,600 pixels each
 bank is read 1,778 to 1,991 times and each curve table 8,046 to 8,829 times.
@@ -185,7 +184,7 @@ run, which loads its tables for 91% of its length. It is an upper bound on
 the power while tables load with pclk running, and it is not the operating
 power.
 
-.. list-table:: A0 power by class while pixels stream, typical corner (``make power-breakdown`` on the release run of commit d85c7ea, runs/15_release.rst)
+.. list-table:: A0 power by class while pixels stream, typical corner (``make power-breakdown`` on the build of commit 82a3b3d, runs/16_hresetn_write_data.rst)
    :header-rows: 1
 
    * - Class
@@ -193,27 +192,27 @@ power.
      - Share
    * - node bank reads, five 512x64 SRAMs (estimate)
      - 8.04 mW
-     - 18.7%
+     - 18.6%
    * - curve table reads, four 256x16 SRAMs (estimate)
      - 5.81 mW
      - 13.5%
    * - clock tree above the clock gates
-     - 2.91 mW
-     - 6.8%
+     - 2.89 mW
+     - 6.7%
    * - clock tree below the clock gates
-     - 2.75 mW
+     - 2.77 mW
      - 6.4%
    * - clock gates (the tree has no dummy loads or delay cells)
-     - 0.77 mW
-     - 1.8%
+     - 0.72 mW
+     - 1.7%
    * - registers, internal power with the clock pin
-     - 12.99 mW
-     - 30.2%
+     - 13.12 mW
+     - 30.4%
    * - registers, output switching
-     - 1.04 mW
+     - 1.03 mW
      - 2.4%
    * - combinational logic and hold cells
-     - 8.02 mW
+     - 8.03 mW
      - 18.6%
    * - spare cells
      - 0.71 mW
@@ -229,7 +228,7 @@ energy (68.9 pJ for a 512x64 read, 14.2 pJ for a 256x16 read) times the reads
 counted from MEN's duty, plus 2.3 to 2.5% on the banks and 0.5 to 0.7% on the
 curve tables. The remainder is mostly the clock-pin energy that the Liberty
 gives for a cycle with REN high and MEN low, 0.354 pJ for a 512x64 bank. With
-the reads priced from their counts alone the block draws 42.82 mW. Glitch
+the reads priced from their counts alone the block draws 42.91 mW. Glitch
 power is not counted, because the activity comes from a simulation without
 cell delays.
 
@@ -241,27 +240,28 @@ the activity of two further streams from ``tb/power_streams_tb.sv``, 10,000
 pixels each on tables of random node words, in which nearly every pixel reads
 every SRAM (``make max-power``).
 
-.. list-table:: Streaming power of release 1.1 (A0, typical corner, estimates, ``make max-power`` on the final database of the release run of commit d85c7ea, runs/15_release.rst)
+.. list-table:: Streaming power (A0, typical corner, estimates, ``make max-power`` on the final database of the build of commit 82a3b3d, runs/16_hresetn_write_data.rst)
    :header-rows: 1
 
    * - Stream
      - Power
      - Static IR drop, VDD and VSS (flow's grid analysis)
    * - workload, the operating point
-     - 43.03 mW
-     - 0.47% and 0.10%
+     - 43.13 mW
+     - 0.52% and 0.10%
    * - noise, every channel random
-     - 101.54 mW
-     - 0.47% and 0.17%
+     - 101.68 mW
+     - 0.75% and 0.12%
    * - every channel alternating between 0 and 255
-     - 102.96 mW
-     - 0.48% and 0.16%
+     - 102.77 mW
+     - 0.94% and 0.24%
 
 On the noise stream each SRAM is read on 99.6 to 99.8% of the pixels. The
-workload figure of this analysis equals the sign-off's to 0.01%. The flow's
-grid analysis puts its worst VDD drop at a clock buffer
-(``clkbuf_4_1_0_pclk``) on every stream, and it is not the sign-off's
-analysis, which gives 0.089% on VDD at the workload.
+workload figure of this analysis equals that build's sign-off figure to
+0.01%. The flow's grid analysis puts its worst VDD drop at one buffer on a
+register's output net (``wire9497``, sg13g2_buf_8) on every stream, and it is
+not the sign-off's analysis, which gave 0.086% on VDD at the workload in that
+build.
 
 .. list-table:: Streaming power of the previous release, 1.0.1 (A0, typical corner, estimates, runs/13_max_power.rst)
    :header-rows: 1
@@ -279,18 +279,18 @@ analysis, which gives 0.089% on VDD at the workload.
      - 109.55 mW
      - 0.21% and 0.13%
 
-The chip budgets its average power from the workload figure, 43.0 mW per
+The chip budgets its average power from the workload figure, 43.1 mW per
 engine, and sizes its supply grid and package from the maximum streaming
-power, 103.0 mW per engine (1.0.1: 109.6 mW), because a page of noise or hard edges draws that for as
-long as it streams. Both figures rest on the typical corner, and glitch power
-is not counted.
+power, 102.8 mW per engine (1.0.1: 109.6 mW), because a page of noise or hard
+edges draws that for as long as it streams. Both figures rest on the typical
+corner, and glitch power is not counted.
 
-TopMetal1 covers 8.6% of the block's area in the A0 and A1 GDS of the release
-run of commit d85c7ea (runs/15_release.rst) (KLayout), the block carries no
-TopMetal1 fill, and the abstract blocks TopMetal1 for the chip. The global
+TopMetal1 covers 8.6% of the block's area in the A0 and A1 GDS of the build of
+commit 82a3b3d (runs/16_hresetn_write_data.rst) (KLayout), the block carries
+no TopMetal1 fill, and the abstract blocks TopMetal1 for the chip. The global
 TopMetal1 density of at least 25% (TM1.c, section 5.22) must therefore be
-reached over the chip with the block at 8.6%. The sign-off DRC of that run did
-not check density.
+reached over the chip with the block at 8.6%. The sign-off DRC of that build
+did not check density.
 
 Clocks
 ======
@@ -319,7 +319,7 @@ other. Neither is divided or generated inside the block. Every crossing
 between them lies inside the block and is bounded there by a set_max_delay of
 8.0 ns.
 
-.. list-table:: Clock insertion delay inside the block (ns), the release run of commit d85c7ea (runs/15_release.rst)
+.. list-table:: Clock insertion delay inside the block (ns), the build of commit 82a3b3d (runs/16_hresetn_write_data.rst)
    :header-rows: 1
 
    * - Corner
@@ -328,49 +328,49 @@ between them lies inside the block and is bounded there by a set_max_delay of
      - pclk, mean arrival
      - hclk, mean arrival
    * - slow, 1.08 V, 125 C
-     - 0.676 to 2.785
-     - 0.413 to 0.429
-     - 2.480
-     - 0.520
+     - 0.825 to 2.672
+     - 0.428 to 0.446
+     - 2.523
+     - 0.538
    * - typical, 1.20 V, 25 C
-     - 0.435 to 1.715
-     - 0.260 to 0.272
-     - 1.522
-     - 0.321
+     - 0.495 to 1.642
+     - 0.268 to 0.281
+     - 1.547
+     - 0.332
    * - fast, 1.32 V, -40 C
-     - 0.299 to 1.096
-     - 0.175 to 0.185
-     - 0.978
-     - 0.210
+     - 0.315 to 1.064
+     - 0.178 to 0.189
+     - 0.997
+     - 0.216
 
 The model figures are the rising-edge min_clock_tree_path and
 max_clock_tree_path of the three A0 Liberty views, and A1's views give the
-same figures. The earliest pclk sink is an SRAM clock pin
+same figures within 0.002 ns. The earliest pclk sink is an SRAM clock pin
 (``banks/g_bank[1]``), because each SRAM clock is taken from the tree ahead of
-the SRAM's input registers. In STA on A0's final database with the flow's
-slow parasitics, every SRAM clock pin leads its earliest address or
-write-data register by 0.862 to 1.450 ns, and its earliest enable register by
-at least 0.452 ns (``curves/g_table[2]``, memory enable). The views are written
-without a driver at the clock pins and without derate, and their clock tree
-paths are scalars, so they do not follow the slew that the chip delivers.
+the SRAM's input registers. In STA on A0's final database with the flow's slow
+parasitics, every SRAM clock pin leads its earliest address or write-data
+register by 0.928 to 1.467 ns, and its earliest enable register by at least
+0.581 ns (``curves/g_table[2]``, write enable). The views are written without
+a driver at the clock pins and without derate, and their clock tree paths are
+scalars, so they do not follow the slew that the chip delivers.
 
 The mean arrival is the figure written into the hand-off SDC of each corner
 (``pclk_arrival`` and ``hclk_arrival``). It is the sign-off procedure's
 average over the registers, with an sg13g2_buf_4 at the pin and 5% OCV, on the
 views' netlist and parasitics. The sign-off command's own extraction gives
-arrivals within 2.8 ps of it. In the same STA, a buf_4 at the clock pins alone
-adds 0.19 ns to the mean pclk arrival and 0.10 ns to the mean hclk arrival at
+arrivals within 2.9 ps of it. In the same STA, a buf_4 at the clock pins alone
+adds 0.20 ns to the mean pclk arrival and 0.10 ns to the mean hclk arrival at
 the slow corner.
 
 The port budgets below count from the mean arrival, so the chip should balance
 its tree to it. A chip register that talks to the block should be clocked at
 the same time as the block's registers, which is the mean arrival after the
 edge at the block's clock pin. At the slow corner the registers on port
-paths lie within 0.008 ns of the mean for hclk and within 0.349 ns for pclk,
-against the sign-off limit of 0.5 ns. The pclk figure is set by bank 0's
-memory enable register ``banks/g_bank[0].men``, which ink_ready reaches and
-which is clocked early (2.134 ns against the mean of 2.483 ns), and none of
-the 142 pclk port registers is over the limit. The port slacks below are
+paths lie within 0.010 ns of the mean for hclk and within 0.402 ns for pclk,
+against the sign-off limit of 0.5 ns. The pclk figure is set by bank 4's
+memory enable register ``banks/g_bank[4].men``, which ink_ready reaches and
+which is clocked early (2.124 ns against the mean of 2.526 ns), and none of
+the 144 pclk port registers is over the limit. The port slacks below are
 timed with these arrivals. We recommend a strong clock buffer close to each
 clock pin, because a slow edge at the pin adds delay that the views do not
 show.
@@ -456,12 +456,13 @@ times nothing. In shift every port has 10 ns outside. The AHB ports, hresetn,
 scan_in[16] and scan_out[16] belong to hclk there, and the other ports to
 pclk.
 
-ink_ready has the least slack inside. It stops the whole pipeline and crosses
-the die in one cycle to the hold copy at the west edge and to the SRAM memory
-enables (MEN), so the chip must keep within its 3.9 ns. The other ports have
-time to spare inside.
+ink_ready and scan_out[11] have the least slack inside. ink_ready stops the
+whole pipeline and crosses the die in one cycle to the hold copy at the west
+edge and to the SRAM memory enables (MEN). scan_out[11] leaves from
+``banks/g_slot_select[0].select[0]``, the last flop of chain 11. The chip must
+keep within the 3.9 ns of each. The other ports have time to spare inside.
 
-.. list-table:: Port paths with the least slack, A0 sign-off of the release run of commit d85c7ea (runs/15_release.rst), func
+.. list-table:: Port paths with the least slack, A0 sign-off of the build of commit 82a3b3d (runs/16_hresetn_write_data.rst), func
    :header-rows: 1
 
    * - Check
@@ -470,48 +471,47 @@ time to spare inside.
      - Path
    * - input setup
      - slow
-     - 0.872 ns
-     - ink_ready to ``banks/g_bank[0].men``
+     - 0.799 ns
+     - ink_ready to ``banks/g_bank[3].men``
    * - output setup
      - slow
-     - 2.573 ns
-     - ``banks/g_bank[2].write_data[21]`` to scan_out[0]
+     - 0.733 ns
+     - ``banks/g_slot_select[0].select[0]`` to scan_out[11]
    * - input hold
      - fast
-     - 0.093 ns
-     - scan_in[15] to the scan input of ``banks/g_bank[1].captured[27]``
+     - 0.098 ns
+     - scan_in[16] to the scan input of ``limited_copy/stage1``
    * - output hold
      - fast
-     - 0.124 ns
-     - ``bridge/bus_error`` to scan_out[15]
+     - 0.114 ns
+     - ``output_stage/ink_data[12]`` to ink_data[12]
 
-The sign-off of A1 found the same paths within 1 ps. The resets are left out
+The sign-off of A1 found the same paths within 2 ps. The resets are left out
 of the table, because they are bounded by set_max_delay (section Resets).
 
-No port path has the least hold slack of the block, which is 0.081 ns on a
+No port path has the least hold slack of the block, which is 0.080 ns on a
 register path inside (section Open points). On the input with the least hold
-slack, scan_in[15], the input delay counts from the clock at the budget's
-reference register (``limiter/limited_ink[0]``, 0.930 ns at the fast corner
-with the early derate), and the data reach the scan input of
-``banks/g_bank[1].captured[27]`` through one buffer at 1.054 ns. That flop is
-clocked at 1.002 ns, and the 0.05 ns hold uncertainty and a library hold time
-of -0.091 ns leave 0.093 ns. The chip meets the hold paths of every input as
-long as the input keeps the budget's minimum delay of 0 after the mean
-arrival.
+slack, scan_in[16], the input delay counts from the clock at the budget's
+reference register (``ahb/write_data[6]``, 0.206 ns at the fast corner with
+the early derate), and the data reach the scan input of
+``limited_copy/stage1`` through one buffer at 0.287 ns. That flop is clocked
+at 0.230 ns, and the 0.05 ns hold uncertainty and a library hold time of
+-0.091 ns leave 0.098 ns. The chip meets the hold paths of every input as long
+as the input keeps the budget's minimum delay of 0 after the mean arrival.
 
 The boundary arcs of the views are referenced to the clock pin and include the
-insertion delay. At the fast corner the input hold arcs reach 0.718 ns after
-the pclk pin (scan_in[15]), which lies under the 0.978 ns mean arrival, so a
+insertion delay. At the fast corner the input hold arcs reach 0.669 ns after
+the pclk pin (scan_in[6]), which lies under the 0.997 ns mean arrival, so a
 chip that balances to the mean arrival meets them with no delay outside. A
-chip that balances to the pin instead sees up to 0.718 ns of hold to fix on
+chip that balances to the pin instead sees up to 0.669 ns of hold to fix on
 those inputs.
 
 The views carry no max_capacitance or max_transition on the block's pins, so
 the chip's timer will not flag an overload. The chip should keep to the
 conditions of the sign-off, which are a driver of at least sg13g2_buf_4
 strength near each input pin and about 20 fF on each output. Input pin
-capacitance in the slow view is at most 0.095 pF on the data inputs
-(test_mode), and pclk has 0.099 pF.
+capacitance in the slow view is at most 0.111 pF on the data inputs
+(scan_in[10]), and pclk has 0.104 pF.
 
 The hand-off SDCs hold the block's own constraints, one file for each mode
 and corner. The sign-off constraints take the clock reference of the port
@@ -559,8 +559,8 @@ Resets, derives the length.
 
 Inside the block both pins are bounded by a set_max_delay of 8.0 ns with hold
 left out, and the views give them setup arcs and no hold arcs. The A0 sign-off
-of the release run of commit d85c7ea (runs/15_release.rst) gave 1.401 ns of
-recovery slack at the slow corner, from presetn to the first stage of its
+of the build of commit 82a3b3d (runs/16_hresetn_write_data.rst) gave 1.386 ns
+of recovery slack at the slow corner, from presetn to the first stage of its
 synchronizer. The chip can time the reset pins against those arcs or treat
 them as asynchronous.
 
@@ -579,7 +579,7 @@ domain, so there are no lockup latches, and no chain ends on the first stage
 of a synchronizer. The SRAMs are not on the chains, and their BIST pins are
 tied off inside the block.
 
-.. list-table:: Chains, scan report and flush check of the release run of commit d85c7ea (runs/15_release.rst)
+.. list-table:: Chains, scan report and flush check of the build of commit 82a3b3d (runs/16_hresetn_write_data.rst)
    :header-rows: 1
 
    * - Chains
@@ -592,14 +592,14 @@ tied off inside the block.
      - 9.24 us for 231
    * - 16
      - hclk
-     - 123
-     - 4.92 us
+     - 157
+     - 6.28 us
 
-The chains hold 3,810 flops, 139 of them spare flops. The longest chain has
+The chains hold 3,844 flops, 139 of them spare flops. The longest chain has
 231 flops against the specification's 250. The project's scan flush
 simulation, in which half of each pattern is sparse ones in zeros, shifted
 every chain through its defined length on the A0 and the A1 netlist of that
-run.
+build.
 
 .. list-table:: Test modes
    :header-rows: 1
@@ -629,11 +629,11 @@ run.
 While scan_en is high the clock gates pass the clock and the SRAMs see their
 memory enable low. The shift constraints (``unimak_cse_shift.sdc``) set both
 clocks to 40 ns, hold test_mode, scan_en, presetn and hresetn at 1 by case
-analysis and give every port 10 ns outside. In the A0 sign-off of the release
-run of commit d85c7ea (runs/15_release.rst) shift had 6.349 ns of setup slack
-at the slow corner, from ``bridge/bus_error`` to ``ahb/hresp``, and 0.081 ns
-of hold slack at the fast corner, on the same register path as in func
-(section Open points).
+analysis and give every port 10 ns outside. In the A0 sign-off of the build of
+commit 82a3b3d (runs/16_hresetn_write_data.rst) shift had 6.285 ns of setup
+slack at the slow corner, from ``bridge/bus_error`` to ``ahb/response_last``,
+and 0.080 ns of hold slack at the fast corner, on the same register path as in
+func (section Open points).
 
 Capture has no constraints of its own. Both mode SDCs hold scan_en and
 test_mode constant, so the paths from scan_en to the flops, the clock gates
@@ -671,8 +671,8 @@ fast_1p32V_m40C for the cells and fast_1p32V_m55C for the SRAMs, and
 ``flow/views.tcl`` writes the fast view with that pair. The limits file names
 no corner of its own, so the sign-off runs the kit's three default corners
 (slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C). At fast_1p32V_m40C it read
-the SRAMs' fast_1p32V_m55C Liberty, as its timing script in the release run of
-commit d85c7ea (runs/15_release.rst) shows.
+the SRAMs' fast_1p32V_m55C Liberty, as its timing script in the build of
+commit 82a3b3d (runs/16_hresetn_write_data.rst) shows.
 
 At the top the pairing changes nothing that the chip times. No port path of
 either mode passes through an SRAM. The only port that reaches SRAM pins is
@@ -684,35 +684,35 @@ Inside the block the colder view gives the SRAMs slightly shorter
 clock-to-output and hold times than they have at -40 C. Paths out of the SRAMs
 have a lot of hold slack, and the fast setup slack is large, so only hold at
 the SRAM inputs depends on the pairing. We timed A0's final database of the
-release run of commit d85c7ea (runs/15_release.rst) at the fast corner (func,
-flow's fast parasitics) once with each SRAM view.
+build of commit 82a3b3d (runs/16_hresetn_write_data.rst) at the fast corner
+(func, flow's fast parasitics) once with each SRAM view.
 
-.. list-table:: Fast-corner hold at the SRAMs, STA of A0's final database of the release run of commit d85c7ea (runs/15_release.rst)
+.. list-table:: Fast-corner hold at the SRAMs, STA of A0's final database of the build of commit 82a3b3d (runs/16_hresetn_write_data.rst)
    :header-rows: 1
 
    * - SRAM view
      - Worst hold at SRAM inputs
      - SRAM input pins failing
-     - Library hold time at banks/g_bank[2] A_DIN[17]
+     - Library hold time at banks/g_bank[2] A_DIN[3]
      - Worst hold from SRAM outputs
    * - fast_1p32V_m55C (as signed off)
      - +0.083 ns
      - 0 of 488
-     - 0.373 ns
-     - +1.370 ns
+     - 0.371 ns
+     - +1.237 ns
    * - typ_1p20V_25C (bound)
      - -0.144 ns
-     - 118 of 488
-     - 0.599 ns
-     - +2.439 ns
+     - 169 of 488
+     - 0.597 ns
+     - +2.304 ns
 
 The typical view is far from the truth at 1.32 V, and it only shows how
 strongly the SRAM input checks follow the view. If the hold time is taken as
 linear in temperature between the two views, -40 C adds 15/80 of the
-difference. That is 0.043 ns at ``banks/g_bank[2]`` A_DIN[17], the worst
+difference. That is 0.042 ns at ``banks/g_bank[2]`` A_DIN[3], the worst
 input (+0.083 ns with the -55 C view), and at most 0.043 ns at any SRAM
 input. This overstates the step, because the typical view is also at the
-lower voltage. The worst input would keep about 0.041 ns of slack, and no
+lower voltage. The worst input would keep about 0.040 ns of slack, and no
 input less. This is an estimate, because the kit has no view to
 measure it. A chip that times the block flat, or holds SRAMs of its own,
 should pair its fast corner the same way and keep a margin of that size at
@@ -778,20 +778,21 @@ corner's libraries loaded, because with several corners loaded the fast view
 takes the slow clock-to-output times. The views are written from the func
 constraints with the port drivers left out, so the chip supplies its own, and
 with the clock source latency at 0. They carry the insertion delay of the
-block's own trees. The release run of commit d85c7ea (runs/15_release.rst)
-wrote both sets, and the figures in these notes come from those files.
+block's own trees. The build of commit 82a3b3d
+(runs/16_hresetn_write_data.rst) wrote both sets, and the figures in these
+notes come from those files.
 
 The A1 sign-off configuration holds the base layers, placement, clock tree,
-pins and outline of A0. In that run the A1 sign-off found no change in any of
-them, and the A1 abstract is identical to A0's, byte for byte.
+pins and outline of A0. In that build the A1 sign-off found no change in any
+of them, and the A1 abstract is identical to A0's, byte for byte.
 ``make check-layers`` compares the two GDS on every layer below Metal1, Cont
-included. Run on the two GDS of that run, the comparison found the 8 base
+included. Run on the two GDS of that build, the comparison found the 8 base
 layers identical and changes on Metal1 to Metal5 and Via1 to Via4 only. The A1
 change adds logic only between two registers, and REV is a constant, but the
 router also moved a few nets beside the changed ones. The boundary arcs of the
-A1 views therefore differ from A0's by up to 0.037 ns (ink_data[57] at the
-slow corner). Each GDS goes with the timing views, netlist and parasitics of its
-own stepping.
+A1 views therefore differ from A0's by up to 0.058 ns (ink_data[31] at the
+slow corner). Each GDS goes with the timing views, netlist and parasitics of
+its own stepping.
 
 Spares and metal-only changes
 =============================
@@ -827,10 +828,10 @@ pclk from clock-tree leaves and are stitched into the chains (their scan
 enable is scan_en), so a change can use one without touching the clock tree or
 the chains. Its D pin sits on the tie-low and its reset on the tie-high.
 
-A0 of the release run of commit d85c7ea (runs/15_release.rst) holds 279 groups
-with 1,814 cells, 3.39% of the final standard-cell area of 709,142 um2. The
-farthest cell stands 68.9 um from a group against the specification's 75 um,
-and the project's spare check passed on A0 and A1.
+A0 of the build of commit 82a3b3d (runs/16_hresetn_write_data.rst) holds 279
+groups with 1,814 cells, 3.38% of the final standard-cell area of 710,546 um2.
+The farthest cell stands 66.7 um from a group against the specification's
+75 um, and the project's spare check passed on A0 and A1.
 
 A metal-only change uses the spares as follows.
 
@@ -849,7 +850,7 @@ A metal-only change uses the spares as follows.
 The east region holds 51 each of NOR4, NAND2 and AND2 for the A1 zeroing,
 which needs 12, 6 and 12. A1 uses the cells below, 31 spare cells in all.
 
-.. list-table:: Spare cells used by A1, the release run of commit d85c7ea (runs/15_release.rst)
+.. list-table:: Spare cells used by A1, the build of commit 82a3b3d (runs/16_hresetn_write_data.rst)
    :header-rows: 1
    :widths: 20 46 34
 
@@ -863,7 +864,7 @@ which needs 12, 6 and 12. A1 uses the cells below, 31 spare cells in all.
      - gate groups in the east region nearest the lane's linear register
    * - zeroing, six lanes
      - 12 NOR4, 6 NAND2, 12 AND2
-     - 17 gate groups of the east region, of 51
+     - 16 gate groups of the east region, of 51
    * - sticky LIMITED
      - one OR2 of ``limiter/limit_hit`` and the A0 next state, into the D pin
        of ``limiter/limited``
@@ -872,14 +873,14 @@ which needs 12, 6 and 12. A1 uses the cells below, 31 spare cells in all.
    * - ID.REV = 1
      - the AHB read-data gate of REV bit 0 moves from the bit's tie-low to
        ``revision/tie_bit[0].tie_high``, the bit's own tie-high
-     - tie-high at (1,651.7, 1,126.4) um, no spare cell
+     - tie-high at (1,671.8, 1,149.1) um, no spare cell
 
 Each REV bit has a tie-low and a tie-high of its own in the ``revision``
 block, and in A0 only the tie-low has a load, so REV needs no spare cell.
 ``limiter/limit_hit`` is kept by name in A0 with its driver and no load. The
-A1 ECO changed 113 nets on 60 cells and added, moved or resized no cell. The
-router laid new wiring on 135 nets in two rounds, 23 of them beside the
-change, and the sign-off of A1 counted 136 nets routed again. Detailed
+A1 ECO changed 112 nets on 57 cells and added, moved or resized no cell. The
+router laid new wiring on 123 nets in one round, 12 of them beside the
+change, and the sign-off of A1 counted 124 nets routed again. Detailed
 routing and antenna checks of the ECO found no violation.
 
 The lane gates take only the functional loads of bits 1:0, and the scan
@@ -888,10 +889,10 @@ outputs reach only scan data pins is left on the register's net, so it does
 not move onto a lane gate. In this build no buffer or hold delay cell sits on
 bits 1:0 of a lane register, in A0 or in A1. The gated bits
 (``a1_lane2_ink0`` and the others) load only the output buffer, and each of
-the 7,802 scan data and scan enable pins of A1 is on the same net as in
+the 7,866 scan data and scan enable pins of A1 is on the same net as in
 A0.
 
-.. list-table:: Setup and hold of the changed paths, ECO report of the release run of commit d85c7ea (runs/15_release.rst), flow extraction
+.. list-table:: Setup and hold of the changed paths, ECO report of the build of commit 82a3b3d (runs/16_hresetn_write_data.rst), flow extraction
    :header-rows: 1
 
    * - Paths
@@ -900,27 +901,27 @@ A0.
      - A0 hold, fast
      - A1 hold, fast
    * - lane registers to any endpoint, worst of six lanes
-     - 6.959 ns
-     - 4.974 ns
-     - 0.108 ns
-     - 0.116 ns
+     - 6.869 ns
+     - 5.258 ns
+     - 0.117 ns
+     - 0.133 ns
    * - into ``limiter/limited``
-     - 7.339 ns
-     - 1.162 ns
-     - 0.224 ns
-     - 0.349 ns
+     - 7.300 ns
+     - 0.855 ns
+     - 0.207 ns
+     - 0.319 ns
    * - whole design
-     - 0.371 ns
-     - 0.371 ns
-     - 0.081 ns
-     - 0.081 ns
+     - 0.562 ns
+     - 0.563 ns
+     - 0.080 ns
+     - 0.080 ns
 
-The worst lane path runs from ``linearize/linear_ink[56]`` through the lane 5
-gates (``spare_B_104_nor4_1``, ``spare_B_58_nand2_1`` and
-``spare_B_35_and2_1``) into ``output_stage/ink_data[50]``. The three levels
-of spare gates and their wires cost 1.1 to 2.3 ns of the lane margin. The
+The worst lane path runs from ``linearize/linear_ink[12]`` through the lane 1
+gates (``spare_B_260_nor4_1``, ``spare_B_113_nand2_1`` and
+``spare_B_113_and2_1``) into ``output_stage/ink_data[11]``. The three levels
+of spare gates and their wires cost 1.5 to 1.8 ns of the lane margin. The
 LIMITED flop now also takes ``limiter/limit_hit``, whose logic leaves
-1.162 ns of setup slack at the slow corner.
+0.855 ns of setup slack at the slow corner.
 
 The spare map (``spare_map.csv``) lists every spare cell of a stepping's final
 database, one row a cell. A first comment line names the database.
@@ -948,19 +949,19 @@ database, one row a cell. A first comment line names the database.
 A gate counts as used once an input leaves the group's tie nets or its output
 drives a net. A flop counts as used once its D pin leaves them, and a tie cell
 once its net has a load outside the group. Run on the two databases of the
-release run of commit d85c7ea (runs/15_release.rst), the generator listed
-279 groups and 1,814 cells in each. All are free in A0, and 31 are in use in
-A1, which are the 30 lane gates and the OR2.
+build of commit 82a3b3d (runs/16_hresetn_write_data.rst), the generator
+listed 279 groups and 1,814 cells in each. All are free in A0, and 31 are in
+use in A1, which are the 30 lane gates and the OR2.
 
 Open points
 ===========
 
-- In the release run setup has +0.371 ns at the slow corner
-  (``crossbar/slot_data[201]`` to ``g_lane[2].lane/product[3][16]``). Hold has
-  +0.081 ns at the fast corner, from ``vertices/vertex_word[27]`` to the scan
-  input of ``banks/array_fraction[16]``, a path inside the block, and port
-  skew is 0.349 ns against 0.5 ns (section Clocks). The sign-off of A1 gave
-  the same figures within 0.001 ns.
+- In this build setup has +0.562 ns at the slow corner
+  (``crossbar/slot_data[41]`` to ``g_lane[4].lane/product[0][15]``). Hold has
+  +0.080 ns at the fast corner, from ``banks/address_fraction[15]`` to
+  ``banks/array_fraction[15]``, a path inside the block, and port skew is
+  0.402 ns against 0.5 ns (section Clocks). The sign-off of A1 gave the same
+  figures within 0.002 ns.
 - Capture mode has no SDC, so scan_en and test_mode are not timed (section
   Scan and test).
 - Hold at the SRAM inputs at -40 C rests on the -55 C SRAM view and on the

@@ -755,10 +755,10 @@ Clocks
      - 40 ns
      - 0.30 ns
      - 50 ps
-     - 123 flops
+     - 157 flops
 
 The flop counts come from the synthesis and scan chain report of the flow run
-of commit d85c7ea at 9 knots (3,671 flops in all, 123 of them on the hclk
+of commit 82a3b3d at 9 knots (3,705 flops in all, 157 of them on the hclk
 chain). There is one clock gate for each knot word (54) and for CTRL and
 LIMIT, four in the request, staging, table and response logic of
 ``cfg_regs``, and 52 on the pipeline stages and the SRAM pin and table
@@ -963,8 +963,8 @@ Scan and test mode
 Every flop becomes sg13g2_sdfrbp_1 in full scan. The 17 chains are split by
 domain, 16 on pclk and 1 on hclk, so no lockup latch is needed. A chain holds
 at most 250 flops, so the 16 pclk chains hold up to 4,000 flops. In the flow
-run of commit d85c7ea at 9 knots they hold 230 or 231 flops each, 3,687 in
-all with the spare flops, and the hclk chain holds 123. No chain ends on the first stage of a
+run of commit 82a3b3d at 9 knots they hold 230 or 231 flops each, 3,687 in
+all with the spare flops, and the hclk chain holds 157. No chain ends on the first stage of a
 synchronizer. Shift runs at 40 ns on both clocks, so loading a chain of 250
 flops takes 10 us.
 
@@ -1196,7 +1196,7 @@ earliest such net where none is that early. The SRAM hold times are long
 (A_DIN 0.98 ns and A_ADDR 0.69 ns at the slow corner), so the lead saves
 delay cells on every input, and the read gains the same time, while the
 inputs keep several nanoseconds of setup slack. The hclk tree is small and
-stays in the north-east corner with its 123 flops.
+stays in the north-east corner with its 157 flops.
 
 The clock-pin slew costs little setup. From the slow Liberty,
 sg13g2_sdfrbp_1 gains 0.034 ns of clock-to-output and loses 0.027 ns of setup

@@ -250,3 +250,13 @@ standard-cell area with spares, without macros.
      - 0
      - 709,142
      - 15
+   * - hresetn write-data register
+     - 82a3b3d
+     - routed, DRC repair, GDS, views, A1 ECO, sign-off of both (record only failed, then renewed)
+     - +0.567 before ECO (flow), +0.562
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 710,546
+     - 16
