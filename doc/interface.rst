@@ -584,8 +584,9 @@ Each reset can be asserted alone, at any time, asynchronously to both clocks.
      - kept
    * - AHB port
      - ID and STATUS reads served, pclk-side accesses end with ERROR
-     - the transfer in progress is abandoned, a transfer captured during the
-       release is held with wait states and served
+     - the transfer in progress is abandoned unless it has passed to the
+       pclk side, a transfer captured during the release is held with wait
+       states and served
 
 Accesses during a reset
 -----------------------
@@ -617,7 +618,7 @@ Accesses during a reset
     pclk-side access ended launches at that third edge, so it completes if
     hresetn falls after the first hclk edge of its data phase and is abandoned
     if it falls before. Otherwise its launch may wait for that access's
-    request to return, up to 4 pclk plus 4 hclk cycles after it ended, and a
+    request to return, up to 4 pclk plus 3 hclk cycles after it ended, and a
     fall before the hclk edge two before the launch abandons it too. A fall
     at the deciding edge has either outcome.
   - In test_mode the launch comes at the first hclk edge of the data phase at

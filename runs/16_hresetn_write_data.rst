@@ -55,6 +55,15 @@ line rate and latency are unchanged (114.94 Mpixel/s, 47,890 lines/s, 14
 cycles); the workload's stream now runs from 855,327 to 938,969 ns, since
 every pclk-side access of the table load waits two more hclk cycles.
 
+The first ``make ci`` of 82a3b3d failed ``make skip-cover``: the bank
+checker's ``equal_after_enable`` (a first pixel after ENABLE 0 whose bank word
+equals the last one) was reached in none of the eleven runs. In release 1.1
+it had been reached once, in ``test=resets,seed=3``; the two hclk cycles that
+every pclk-side access now waits moved the stream against the resets of that
+run. Seeds 1 to 9 of the reset run reach it once in seeds 4, 6, 8 and 9, and
+none of the backpressure seeds 3 to 10 does. The second bench now runs seeds
+4 and 6 of the reset run as well (``tb/skip_checks.rst``, Gaps).
+
 34 flops are added, all on hclk: 3,671 to 3,705 flops, hclk chain 123 to 157.
 No clock gate is added (112).
 

@@ -81,8 +81,9 @@ extra_rules = false
 
 # BOUND CHECKS
 # The read skip shows only at the SRAM pins, and the design's own bench may not hold a bind. The checkers bound to
-# node_banks and in_curve therefore run in a second bench with the same runs, which coverage runs on the RTL and fails
-# on an assertion. Mutants simulate a flattened copy of the design with neither instance, so the checkers are absent
+# node_banks and in_curve therefore run in a second bench with the same runs and two more seeds of the reset run, which
+# coverage runs on the RTL and fails on an assertion. The two seeds reach a first pixel after ENABLE 0 whose bank word
+# equals the last one, which the eleven runs reach only at random. Mutants simulate a flattened copy of the design with neither instance, so the checkers are absent
 # there and those runs only repeat the design's bench.
 [[extra_bench]]
 top = "unimak_cse_tb"
@@ -100,4 +101,6 @@ plusargs = [
   "+test=resets +seed=3",
   "+test=status",
   "+test=testmode",
+  "+test=resets +seed=4",
+  "+test=resets +seed=6",
 ]
