@@ -153,3 +153,48 @@ A1: 31 spares, 57 cells with a changed pin, 112 nets changed (123 with new
 wiring, 124 routed again by the sign-off's count), no cell added, removed,
 moved or resized, one routing round, 0 antenna and 0 router DRC. Reserve on
 the zeroing paths 5.258 to 5.759 ns (2.5 ns required; A0 6.869 ns).
+
+Release run
+-----------
+
+Commit 42fa182 holds the RTL of 82a3b3d, the renewed record and the
+re-measured documents. ``make signoff`` in a fresh clone of 42fa182, empty
+build folder, FLOW_THREADS=8 BACKEND_THREADS=12 JOBS=7, 117 min 37 s (a
+``make ci`` of e2954bf ran beside it for 9 minutes):
+
+.. code-block:: text
+
+    SIGNOFF PASS unimak_cse: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    figures: ... synth_cells=44077 cell_area_um2=7.1055e+05 wire_length_um=2.8044e+06 power_mw=43.128
+             setup_slack_ns=0.56181 hold_slack_ns=0.080339 ...
+    SIGNOFF PASS unimak_cse_a1: 31 passed; not applicable: rebuilt, levels, faults
+    figures: ... power_mw=43.169 setup_slack_ns=0.56292 hold_slack_ns=0.080339 ...
+
+Every figure of both sign-offs equals the 82a3b3d build's, and every own
+check passed on both with the figures given above for that build. The layout
+pictures in ``runs/`` are this run's (``make run-pictures``).
+
+e2954bf adds two runs to the second bench and changes documents only, so no
+build input differs from 42fa182. The same clone, brought to e2954bf, ran
+``signoff run --release`` on both steppings (own output folders, side by
+side):
+
+.. code-block:: text
+
+    signoff run --release (e2954bf, build of 42fa182)
+    SIGNOFF PASS unimak_cse: 30 passed; not applicable: frozen, rebuilt, levels, faults      (release true, nothing not run)
+    SIGNOFF PASS unimak_cse_a1: 31 passed; not applicable: rebuilt, levels, faults           (release true, nothing not run)
+
+Coverage of the release run 99.27% of lines (544 of 548) and 99.25% of
+branches (265 of 267), mutants 30 of 30 and control 20 of 20 caught (90 and
+98 set aside by rule). The kit's extra rules were left out by the command, as
+for any release of over 10,000 cells. CI (``.ci/run`` from a fresh clone of
+e2954bf with an empty home folder) passed in 9 min 6 s beside the release
+build.
+
+Open, as in record 15: the A1 ECO has no DRC repair stage; the sign-off's
+DRC runs without density and the extra rules; the SRAM clock lead over the
+enable registers is 0.581 ns (0.8 ns over address and write-data registers
+holds, 0.928 ns or more); glitch power is not counted and the SRAM power
+rests on the typical Liberty only; the bound read-skip checks do not count
+at a release.
