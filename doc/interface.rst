@@ -613,14 +613,14 @@ Accesses during a reset
   phase.
 
   - In func mode the launch comes at the third hclk edge after the address
-    phase at the earliest, and only if hresetn was high at the hclk edge two
-    before it. An access captured at least 4 pclk cycles after the previous
-    pclk-side access ended launches at that third edge, so it completes if
-    hresetn falls after the first hclk edge of its data phase and is abandoned
-    if it falls before. Otherwise its launch may wait for that access's
-    request to return, up to 4 pclk plus 3 hclk cycles after it ended, and a
-    fall before the hclk edge two before the launch abandons it too. A fall
-    at the deciding edge has either outcome.
+    phase at the earliest, and only if hresetn was still high at the hclk
+    edge before it. An access captured at least 4 pclk cycles after the
+    previous pclk-side access ended launches at that third edge, so it
+    completes if hresetn falls after the second hclk edge of its data phase
+    and is abandoned if it falls before. Otherwise its launch may wait for
+    that access's request to return, up to 4 pclk plus 3 hclk cycles after it
+    ended, and a fall before the hclk edge before the launch abandons it too.
+    A fall at the deciding edge has either outcome.
   - In test_mode the launch comes at the first hclk edge of the data phase at
     the earliest, or later while the previous request returns, and only if
     hresetn is high at the launch edge. The access completes if hresetn falls

@@ -848,17 +848,19 @@ Each reset alone
   prst_sync_n falls loses its service, since ``cfg_regs`` is cleared, and is
   then echoed.
 - hresetn alone resets the AHB subordinate. A transfer captured before the
-  reset is dropped once hrst_sync_n is low, so the AHB transfer is abandoned,
-  unless its request was launched. A launch needs hresetn high at an hclk edge
-  at or after the one that took the write data (in func mode seen through
-  hrst_sync_n two edges later), so a launched request carries write data that
-  the manager drove while hresetn was high. A transfer not launched changes
-  nothing. A request already launched is served in pclk with its stable
-  payload, and its handshake completes while the hclk half is in reset, with
-  the response discarded. After release the hclk half launches only when
-  req_level and ack_sync are both low, which is after that handshake has
-  finished. Pixels keep flowing, and the pclk registers and tables are
-  untouched.
+  reset is dropped at the first hclk edge after the fall, where hready is
+  high, so the AHB transfer is abandoned, unless its request was launched at
+  or before that edge. A launch therefore needs hresetn still high at the hclk
+  edge before it, and hrst_sync_n high, which shows the pin as sampled two
+  edges before the launch in func mode and at the launch edge in test_mode.
+  That sample comes at or after the edge that took the write data, so a
+  launched request carries write data that the manager drove while hresetn
+  was high. A transfer not launched changes nothing. A request already
+  launched is served in pclk with its stable payload, and its handshake
+  completes while the hclk half is in reset, with the response discarded.
+  After release the hclk half launches only when req_level and ack_sync are
+  both low, which is after that handshake has finished. Pixels keep flowing,
+  and the pclk registers and tables are untouched.
 - Power-up needs both resets asserted together. With only one asserted, a
   request left in the other half by its power-up state could be served.
 
