@@ -855,12 +855,15 @@ Each reset alone
   edges before the launch in func mode and at the launch edge in test_mode.
   That sample comes at or after the edge that took the write data, so a
   launched request carries write data that the manager drove while hresetn
-  was high. A transfer not launched changes nothing. A request already
-  launched is served in pclk with its stable payload, and its handshake
-  completes while the hclk half is in reset, with the response discarded.
-  After release the hclk half launches only when req_level and ack_sync are
-  both low, which is after that handshake has finished. Pixels keep flowing,
-  and the pclk registers and tables are untouched.
+  was high. Where hready stays low after the fall against the interface's
+  rule, as when it is tied to hreadyout, the transfer is dropped only once
+  hrst_sync_n is low, and the hrst_sync_n condition alone decides. A transfer
+  not launched changes nothing. A request already launched is served in pclk
+  with its stable payload, and its handshake completes while the hclk half is
+  in reset, with the response discarded. After release the hclk half launches
+  only when req_level and ack_sync are both low, which is after that
+  handshake has finished. Pixels keep flowing, and the pclk registers and
+  tables are untouched.
 - Power-up needs both resets asserted together. With only one asserted, a
   request left in the other half by its power-up state could be served.
 
