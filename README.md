@@ -169,4 +169,4 @@ counts as signed off.
 | `make area-growth` | standard-cell area from placement to the final database, by the step that added each cell |
 | `make signoff` | every stage of A0 and A1 from a clean checkout, the sign-off command on both and the project's own checks on both |
 
-`.ci/run` installs what is missing and calls `make ci`. From a fresh clone of commit e2954bf with an empty home folder it passed in 9 min 6 s, beside the release build.
+`.ci/run` installs what is missing and calls `make ci`. From a fresh clone of commit e2954bf with an empty home folder it passed in 9 min 6 s, beside the release build, and from one of 59eae3c, which changes the interface and specification text on hresetn only, in 6 min 31 s.
