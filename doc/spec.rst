@@ -1096,6 +1096,19 @@ follow in the sub-bands. Each pixel's 300 bits of bank read data cross this
 region, and with the hold net it carries the congestion and the worst setup
 paths.
 
+The kit's antenna rule counts the gates and metal inside an SRAM, which the
+SRAM's LEF gives only in part (for the address pins it gives the macro's own
+Metal2 a ratio of up to 70, over a third of the limit of 200). Every SRAM
+input that a cell drives, and every gate that an SRAM output drives,
+therefore has an antenna diode (sg13g2_antennanp) within 25 um of the pin.
+The diodes are placed after the last repair that can buffer a net, each on
+the free site nearest its pin, and an ECO round that takes a pin off its
+diode's net adds another. A tied SRAM input needs none, because its own tie
+cell stands beside the pin. The GDS of each stepping is judged by the kit's
+antenna deck made strict, in which a diode protects a layer's ratio only
+where that layer or a lower one joins it to the gate (``make
+check-antenna``).
+
 The east region is full height and has no macros. It holds the limiter, the
 output curves and knot flops (594 flops at 9 knots), the output buffer and,
 at the north, ``ahb_slave`` and ``cfg_bridge``. The hclk flops therefore sit

@@ -507,6 +507,8 @@ if {![design_is_routed]} { error "unrouted nets remain after the A1 change" }
 
 # CHECKS
 set antenna_nets [check_antennas -report_file $::env(REPORT_DIR)/a1_eco_antennas.rpt]
+source [file dirname [file normalize [info script]]]/../flow/macro_diodes.tcl
+check_macro_diodes $::env(MACRO_DIODE_REACH)
 set drc_count 0
 if {[file exists $::env(REPORT_DIR)/a1_eco_drc.rpt]} {
     set file [open $::env(REPORT_DIR)/a1_eco_drc.rpt]

@@ -35,7 +35,7 @@ A1_FINAL := $(addprefix $(A1_FLOW_DIR)/6_final,.odb .def .v .gds _slow.spef _typ
 a1-eco: $(A1_FINAL)
 
 $(A1_FINAL) &: $(addprefix $(A0_FINAL_DIR)/6_final,.odb _slow.spef _fast.spef) eco/a1_eco.tcl flow/backend.tcl \
-		$(A1_SDC) | $(A1_FLOW_DIR) $(A1_BACKEND_DIR)/reports $(A1_BACKEND_DIR)/logs
+		flow/macro_diodes.tcl $(A1_SDC) | $(A1_FLOW_DIR) $(A1_BACKEND_DIR)/reports $(A1_BACKEND_DIR)/logs
 	$(A1_OPENROAD) -log $(A1_BACKEND_DIR)/logs/a1_eco.log eco/a1_eco.tcl
 
 # HAND-OFF VIEWS

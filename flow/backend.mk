@@ -62,6 +62,10 @@ ROUTE_CAP_MARGIN ?= 30
 ROUTE_MAX_SLEW ?= 1.0
 HOLD_SLACK_MARGIN ?= 0.08
 
+# A diode counts for an SRAM pin or a gate that an SRAM drives within this distance (um), which leaves 10 um of halo
+# and one legalization step.
+MACRO_DIODE_REACH ?= 25
+
 # Repair adds no clock gate, no hold cell and none of the flops that have no scan twin.
 BACKEND_DONT_USE := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdfrbp_2 \
 	sg13g2_sdfrbpq_2 sg13g2_IOPad*
@@ -113,6 +117,7 @@ BACKEND_ENV = \
 	ROUTE_MAX_SLEW=$(ROUTE_MAX_SLEW) \
 	MAX_WIRE_LENGTH=$(MAX_WIRE_LENGTH) \
 	HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) \
+	MACRO_DIODE_REACH=$(MACRO_DIODE_REACH) \
 	ANTENNA_CELL=sg13g2_antennanp \
 	FILL_CELLS="sg13g2_fill_2 sg13g2_fill_1"
 
@@ -134,14 +139,15 @@ $(BACKEND_FLOW_DIR)/4_cts.odb: $(BACKEND_FLOW_DIR)/$(BACKEND_PLACE_STAGE).odb fl
 		| $(BACKEND_DIR)/reports $(BACKEND_DIR)/logs
 	$(BACKEND_OPENROAD) -log $(BACKEND_DIR)/logs/4_cts.log flow/cts.tcl
 
-$(BACKEND_FLOW_DIR)/5_1_grt.odb: $(BACKEND_FLOW_DIR)/4_cts.odb flow/route.tcl $(BACKEND_SCRIPTS)
+$(BACKEND_FLOW_DIR)/5_1_grt.odb: $(BACKEND_FLOW_DIR)/4_cts.odb flow/route.tcl flow/macro_diodes.tcl $(BACKEND_SCRIPTS)
 	ROUTE_STEP=global $(BACKEND_OPENROAD) -log $(BACKEND_DIR)/logs/5_1_grt.log flow/route.tcl
 
 $(BACKEND_FLOW_DIR)/5_2_route.odb: $(BACKEND_FLOW_DIR)/5_1_grt.odb
 	ROUTE_STEP=detailed $(BACKEND_OPENROAD) -log $(BACKEND_DIR)/logs/5_2_route.log flow/route.tcl
 
 # ECO rounds: each starts from the one before it, routed, and touches far fewer nets
-$(BACKEND_FLOW_DIR)/5_3_eco.odb: $(BACKEND_FLOW_DIR)/5_2_route.odb flow/eco.tcl flow/clock_repair.tcl $(BACKEND_SCRIPTS)
+$(BACKEND_FLOW_DIR)/5_3_eco.odb: $(BACKEND_FLOW_DIR)/5_2_route.odb flow/eco.tcl flow/clock_repair.tcl flow/macro_diodes.tcl \
+		$(BACKEND_SCRIPTS)
 	ECO_STEP=extract ECO_INPUT=5_2_route ECO_OUTPUT=5_3_eco ECO_NAME=eco \
 	  $(BACKEND_OPENROAD) -log $(BACKEND_DIR)/logs/5_3_eco_extract.log flow/eco.tcl
 	ECO_STEP=repair ECO_INPUT=5_2_route ECO_OUTPUT=5_3_eco ECO_NAME=eco \
@@ -170,7 +176,7 @@ $(BACKEND_FLOW_DIR)/5_6_drc.odb: $(BACKEND_FLOW_DIR)/5_5_eco.odb flow/drc_repair
 
 BACKEND_FINAL := $(addprefix $(BACKEND_FLOW_DIR)/6_final,.odb .def .v .gds _slow.spef _typ.spef _fast.spef)
 
-$(BACKEND_FINAL) &: $(BACKEND_FLOW_DIR)/$(FINISH_SOURCE).odb flow/finish.tcl $(BACKEND_SCRIPTS)
+$(BACKEND_FINAL) &: $(BACKEND_FLOW_DIR)/$(FINISH_SOURCE).odb flow/finish.tcl flow/macro_diodes.tcl $(BACKEND_SCRIPTS)
 	$(BACKEND_OPENROAD) -log $(BACKEND_DIR)/logs/6_final.log flow/finish.tcl
 
 # HAND-OFF VIEWS

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/backend.tcl
+source [file dirname [info script]]/macro_diodes.tcl
 
 set corners {slow fast}
 set eco_input $::env(ECO_INPUT)
@@ -66,7 +67,10 @@ proc repair_step {} {
         -hold_margin $::env(HOLD_SLACK_MARGIN) \
         -repair_tns 100 \
         -verbose
-    detailed_placement
+
+    # A hold buffer ahead of an SRAM pin takes the pin off the net of its diode
+    puts "macro pin diodes added: [place_macro_diodes $::env(MACRO_DIODE_REACH) $::env(ECO_NAME)_macro_diode]"
+    check_macro_diodes $::env(MACRO_DIODE_REACH)
     report_corners ${eco_output}_repaired $corners
 
     # Only the nets of new, resized or moved cells lose their wires and are routed again.

@@ -1,7 +1,10 @@
 source [file dirname [info script]]/backend.tcl
 
+source [file dirname [info script]]/macro_diodes.tcl
+
 set corners {slow fast}
 load_stage $::env(FLOW_DIR)/$::env(ROUTE_STAGE).odb $corners
+check_macro_diodes $::env(MACRO_DIODE_REACH)
 
 # FILL
 # Plain fill only, because the decap cells break Metal1 spacing (M1.b) beside routed wires.

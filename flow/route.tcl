@@ -1,4 +1,5 @@
 source [file dirname [info script]]/backend.tcl
+source [file dirname [info script]]/macro_diodes.tcl
 
 set corners {slow fast}
 
@@ -67,7 +68,11 @@ proc global_step {} {
     # million in the router's report.
     global_route -start_incremental
     repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN) -verbose
-    detailed_placement
+
+    # MACRO PIN DIODES
+    # Placed after the last repair that can buffer a net, so that each diode stays on the net of its pin
+    puts "macro pin diodes added: [place_macro_diodes $::env(MACRO_DIODE_REACH) macro_diode]"
+    check_macro_diodes $::env(MACRO_DIODE_REACH)
     if {[catch {global_route -end_incremental} message]} {
         puts "incremental route ended with overflow ($message), so every net is routed again"
         global_route \
