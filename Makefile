@@ -61,7 +61,8 @@ check-global-place-fails: build/flow/5_global_place.odb
 # A0 through every stage to GDS, the A1 metal change on A0's final database, the views of both, then the sign-off
 # command and the project's own checks on each stepping. The two sign-off runs and the own checks read only finished
 # files and write folders of their own, so they run side by side; the own checks share their work folders, so A0's
-# and A1's run one after the other. Each log is printed whole once all have ended.
+# and A1's run one after the other, except the antenna deck, which has a folder per stepping. Each log is printed
+# whole once all have ended.
 A1_CONFIG := signoff/unimak_cse_a1.toml
 SIGNOFF_LOGS := build/signoff-logs
 
@@ -74,10 +75,12 @@ signoff: finish views area-growth a1-synth a1-eco a1-views spare-map
 	  $(MAKE) --no-print-directory checks > $(SIGNOFF_LOGS)/checks.log 2>&1 || own=1; \
 	  $(MAKE) --no-print-directory checks-a1 > $(SIGNOFF_LOGS)/checks-a1.log 2>&1 || own=1; \
 	  exit $$own; } & checks=$$!; \
-	for job in a0:$$a0 a1:$$a1 checks:$$checks; do \
+	$(MAKE) --no-print-directory check-antenna > $(SIGNOFF_LOGS)/antenna.log 2>&1 & antenna=$$!; \
+	$(MAKE) --no-print-directory check-antenna-a1 > $(SIGNOFF_LOGS)/antenna-a1.log 2>&1 & antenna_a1=$$!; \
+	for job in a0:$$a0 a1:$$a1 checks:$$checks antenna:$$antenna antenna-a1:$$antenna_a1; do \
 	  wait $${job#*:} || { status=1; echo "$${job%%:*} failed"; }; \
 	done; \
-	for log in a0 checks a1 checks-a1; do echo "=== $$log"; cat $(SIGNOFF_LOGS)/$$log.log; done; \
+	for log in a0 checks antenna a1 checks-a1 antenna-a1; do echo "=== $$log"; cat $(SIGNOFF_LOGS)/$$log.log; done; \
 	exit $$status
 
 handoff: finish views a1-views spare-map
@@ -91,7 +94,7 @@ run-pictures: finish flow-report
 # CONTINUOUS INTEGRATION
 ci: check-model cases-check
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(JOBS)
-	$(MAKE) skip-cover skip-cover-fails
+	$(MAKE) skip-cover skip-cover-fails check-antenna-selftest
 	$(MAKE) place check-global-place check-global-place-fails check-floorplan check-floorplan-fails
 	$(SIGNOFF) run $(CONFIG) --early build/flow/8_place.odb --out build/signoff/early -j $(JOBS)
 

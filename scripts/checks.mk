@@ -13,7 +13,8 @@ CHECK_A1_GDS ?= build/a1/flow/6_final.gds
 SPARE_PREFIX ?= spare_
 
 CHECKS := scan-flush fourstate-reset check-spares check-utilization check-tm2 check-clock-slew check-fraction-copies
-.PHONY: checks checks-a1 checks-selftest $(CHECKS) check-layers-a0-a1 $(addsuffix -selftest,$(CHECKS) check-layers-a0-a1)
+.PHONY: checks checks-a1 checks-selftest $(CHECKS) check-layers-a0-a1 check-antenna check-antenna-a1 \
+	$(addsuffix -selftest,$(CHECKS) check-layers-a0-a1 check-antenna)
 
 # Every check runs even after one fails, and the target fails if any did.
 checks:
@@ -29,7 +30,7 @@ checks-a1:
 	exit $$status
 
 checks-selftest:
-	@status=0; for check in $(CHECKS) check-layers-a0-a1; do $(MAKE) --no-print-directory $$check-selftest || status=1; done; exit $$status
+	@status=0; for check in $(CHECKS) check-layers-a0-a1 check-antenna; do $(MAKE) --no-print-directory $$check-selftest || status=1; done; exit $$status
 
 scan-flush:
 	$(CHECKS_PYTHON) scripts/scan_flush.py --netlist $(CHECK_FINAL_NETLIST) --chains $(CHECK_SCAN_CHAINS)
@@ -82,3 +83,18 @@ check-layers-a0-a1:
 
 check-layers-a0-a1-selftest:
 	$(CHECKS_PYTHON) scripts/check_layers_a0_a1.py --selftest
+
+# The kit's antenna deck, made strict, on the whole GDS with the SRAMs' insides. It takes over half an hour a stepping,
+# so A0 and A1 run side by side, each in its own folder.
+ANTENNA_THREADS ?= 4
+
+check-antenna:
+	$(CHECKS_PYTHON) scripts/check_antenna.py $(CHECK_FINAL_GDS) --top unimak_cse --work build/checks/antenna-a0 \
+	  --threads $(ANTENNA_THREADS)
+
+check-antenna-a1:
+	$(CHECKS_PYTHON) scripts/check_antenna.py $(CHECK_A1_GDS) --top unimak_cse --work build/checks/antenna-a1 \
+	  --threads $(ANTENNA_THREADS)
+
+check-antenna-selftest:
+	$(CHECKS_PYTHON) scripts/check_antenna.py --selftest --work build/checks/antenna-selftest
