@@ -81,7 +81,10 @@ def marker_ratio(rule, values):
     return None
 
 
+# The deck takes a relative report path from the input's folder, so every path is made absolute.
 def run_deck(gds, top, work, threads, pdk_root):
+    gds = os.path.abspath(gds)
+    work = os.path.abspath(work)
     os.makedirs(work, exist_ok=True)
     deck = os.path.join(work, "strict_antenna.drc")
     report = os.path.join(work, f"{top}_antenna.lyrdb")
