@@ -13,15 +13,15 @@ place, and each GDS goes with the timing views of its own stepping. What is
 seen at the ports and registers is given in *Unimak-CSE interface*, and the
 design in *Unimak-CSE specification*.
 
-Measured figures come from the build of commit 82a3b3d
-(runs/16_hresetn_write_data.rst). That build took A0 from synthesis to GDS,
+Measured figures come from the build of commit 8f894f5
+(runs/17_sram_pin_diodes.rst). That build took A0 from synthesis to GDS,
 then A1 as a metal-only change of A0's final database, wrote the views of both
 and ran the sign-off command on each. The figures are taken from the two final
 databases, from the views written from them and from the sign-off reports, and
 they are A0's unless A1 is named. ``make integration-figures`` prints every
 one of them with the report or session that gave it. In this build A0 meets
-setup at the slow corner with +0.562 ns and hold at the fast corner with
-+0.080 ns, port skew is 0.402 ns against the limit of 0.5 ns, and A1 gives the
+setup at the slow corner with +0.513 ns and hold at the fast corner with
++0.075 ns, port skew is 0.387 ns against the limit of 0.5 ns, and A1 gives the
 same figures within 0.002 ns.
 
 Both steppings are signed off: the sign-off command passed every check on each
@@ -36,7 +36,7 @@ and north edges, and the south edge has none. Each edge holds its pins in
 order at a fixed pitch, each bus from bit 0 upwards, running south to north on
 the west and east edges and west to east on the north edge.
 
-.. list-table:: Signal pins, abstract of the build of commit 82a3b3d (runs/16_hresetn_write_data.rst)
+.. list-table:: Signal pins, abstract of the build of commit 8f894f5 (runs/17_sram_pin_diodes.rst)
    :header-rows: 1
    :widths: 9 45 7 9 9 21
 
@@ -81,13 +81,22 @@ over the whole block, apart from a strip of 6.93 um along the south edge in
 which the GDS holds no shape of the block. The chip therefore crosses the
 block on TopMetal2 only.
 
+Every SRAM input that a cell drives, and every gate that an SRAM output
+drives, has an antenna diode within 25 um of its pin, because the kit's
+antenna rule counts the gates and metal inside the SRAMs. The kit's antenna
+deck made strict, in which a diode protects a layer only where that layer or
+a lower one joins it, found no marker on the A0 or the A1 GDS of the build
+of commit 8f894f5 (``make check-antenna``, runs/17_sram_pin_diodes.rst). The
+abstract carries no antenna figures, so a chip-level antenna check must read
+the block's GDS to see the gates behind the block's pins.
+
 Power
 =====
 
 The supply pins of the block are its vertical TopMetal1 straps, each pin the
 full length of its strap.
 
-.. list-table:: Supply pins, abstract of the build of commit 82a3b3d (runs/16_hresetn_write_data.rst)
+.. list-table:: Supply pins, abstract of the build of commit 8f894f5 (runs/17_sram_pin_diodes.rst)
    :header-rows: 1
 
    * - Net
@@ -118,7 +127,7 @@ alternate every 25.2 um. Inside, the straps reach the Metal1 rails, and over
 each SRAM horizontal Metal5 straps cross the macro's vertical Metal4 supply
 stripes and connect up to TopMetal1. The SRAM array supply (VDDARRAY!) joins
 VDD inside the block. The block draws nothing on TopMetal2 or TopVia2. The A0
-and A1 GDS of the build of commit 82a3b3d (runs/16_hresetn_write_data.rst)
+and A1 GDS of the build of commit 8f894f5 (runs/17_sram_pin_diodes.rst)
 hold no shape on either layer (KLayout, layers 134 and 133), and the project's
 TopMetal2 check passed on both.
 
@@ -147,7 +156,7 @@ pins within the rest of the chip's budget. The sign-off analysis holds every
 TopMetal1 pin at the supply along its whole length. The drop along a pin
 between the chip's TopVia2 rows is therefore part of the chip's share.
 
-.. list-table:: Static IR drop at the typical corner while pixels stream, sign-off of the build of commit 82a3b3d (runs/16_hresetn_write_data.rst), 43.13 mW
+.. list-table:: Static IR drop at the typical corner while pixels stream, sign-off of the build of commit 8f894f5 (runs/17_sram_pin_diodes.rst), 43.13 mW
    :header-rows: 1
 
    * - Rail
@@ -156,14 +165,14 @@ between the chip's TopVia2 rows is therefore part of the chip's share.
      - Worst place
    * - VDD
      - 3% (36 mV)
-     - 0.086% (1.031 mV)
+     - 0.087% (1.047 mV)
      - a buffer on a register's output net (``wire9497``), pin at
        (784.8, 593.0) um
    * - VSS
      - 3% (36 mV)
-     - 0.053% (0.638 mV)
-     - the buffer after a pclk clock gate (``gate_driver_buffer8932``), pin
-       at (782.4, 605.1) um
+     - 0.053% (0.633 mV)
+     - a clock leaf buffer below a pclk clock gate
+       (``gate_leaf_buffer8451``), pin at (830.6, 521.9) um
 
 The sign-off of A1 gave the same drops at the same cells. Release 1.0.1 gave
 0.102% on VDD and 0.067% on VSS at its streaming power of 83.29 mW.
@@ -174,8 +183,8 @@ Operating power
 The block draws 43.1 mW while pixels stream at one per pclk cycle, at the
 typical corner (1.20 V, 25 C) in func mode. This is the sign-off's figure
 over the window from the workload's first accepted pixel to its last ink,
-on the final netlist with extracted parasitics (build of commit 82a3b3d,
-runs/16_hresetn_write_data.rst). A1 draws 43.17 mW. The figure depends on the
+on the final netlist with extracted parasitics (build of commit 8f894f5,
+runs/17_sram_pin_diodes.rst). A1 draws 43.18 mW. The figure depends on the
 image, because a node bank or curve table is read only when its word or
 channel differs from the pixel before. Over the workload's 9,600 pixels each
 bank is read 1,778 to 1,991 times and each curve table 8,046 to 8,829 times.
@@ -184,7 +193,7 @@ run, which loads its tables for 91% of its length. It is an upper bound on
 the power while tables load with pclk running, and it is not the operating
 power.
 
-.. list-table:: A0 power by class while pixels stream, typical corner (``make power-breakdown`` on the build of commit 82a3b3d, runs/16_hresetn_write_data.rst)
+.. list-table:: A0 power by class while pixels stream, typical corner (``make power-breakdown`` on the build of commit 8f894f5, runs/17_sram_pin_diodes.rst)
    :header-rows: 1
 
    * - Class
@@ -197,7 +206,7 @@ power.
      - 5.81 mW
      - 13.5%
    * - clock tree above the clock gates
-     - 2.89 mW
+     - 2.88 mW
      - 6.7%
    * - clock tree below the clock gates
      - 2.77 mW
@@ -206,13 +215,13 @@ power.
      - 0.72 mW
      - 1.7%
    * - registers, internal power with the clock pin
-     - 13.12 mW
+     - 13.13 mW
      - 30.4%
    * - registers, output switching
-     - 1.03 mW
+     - 1.04 mW
      - 2.4%
    * - combinational logic and hold cells
-     - 8.03 mW
+     - 8.02 mW
      - 18.6%
    * - spare cells
      - 0.71 mW
@@ -225,7 +234,7 @@ The SRAM rows rest on the kit's typical SRAM Liberty only and are estimates.
 REN is held high outside table writes, so MEN alone starts an access and the
 sign-off prices each read at MEN's duty. Each SRAM row is the Liberty's read
 energy (68.9 pJ for a 512x64 read, 14.2 pJ for a 256x16 read) times the reads
-counted from MEN's duty, plus 2.3 to 2.5% on the banks and 0.5 to 0.7% on the
+counted from MEN's duty, plus 2.3 to 2.6% on the banks and 0.5 to 0.7% on the
 curve tables. The remainder is mostly the clock-pin energy that the Liberty
 gives for a cycle with REN high and MEN low, 0.354 pJ for a 512x64 bank. With
 the reads priced from their counts alone the block draws 42.91 mW. Glitch
@@ -240,7 +249,7 @@ the activity of two further streams from ``tb/power_streams_tb.sv``, 10,000
 pixels each on tables of random node words, in which nearly every pixel reads
 every SRAM (``make max-power``).
 
-.. list-table:: Streaming power (A0, typical corner, estimates, ``make max-power`` on the final database of the build of commit 82a3b3d, runs/16_hresetn_write_data.rst)
+.. list-table:: Streaming power (A0, typical corner, estimates, ``make max-power`` on the final database of the build of commit 8f894f5, runs/17_sram_pin_diodes.rst)
    :header-rows: 1
 
    * - Stream
@@ -248,19 +257,19 @@ every SRAM (``make max-power``).
      - Static IR drop, VDD and VSS (flow's grid analysis)
    * - workload, the operating point
      - 43.13 mW
-     - 0.52% and 0.10%
+     - 0.53% and 0.10%
    * - noise, every channel random
-     - 101.68 mW
-     - 0.75% and 0.12%
+     - 101.74 mW
+     - 0.76% and 0.12%
    * - every channel alternating between 0 and 255
-     - 102.77 mW
-     - 0.94% and 0.24%
+     - 102.79 mW
+     - 0.98% and 0.24%
 
 On the noise stream each SRAM is read on 99.6 to 99.8% of the pixels. The
 workload figure of this analysis equals that build's sign-off figure to
 0.01%. The flow's grid analysis puts its worst VDD drop at one buffer on a
 register's output net (``wire9497``, sg13g2_buf_8) on every stream, and it is
-not the sign-off's analysis, which gave 0.086% on VDD at the workload in that
+not the sign-off's analysis, which gave 0.087% on VDD at the workload in that
 build.
 
 .. list-table:: Streaming power of the previous release, 1.0.1 (A0, typical corner, estimates, runs/13_max_power.rst)
@@ -286,7 +295,7 @@ edges draws that for as long as it streams. Both figures rest on the typical
 corner, and glitch power is not counted.
 
 TopMetal1 covers 8.6% of the block's area in the A0 and A1 GDS of the build of
-commit 82a3b3d (runs/16_hresetn_write_data.rst) (KLayout), the block carries
+commit 8f894f5 (runs/17_sram_pin_diodes.rst) (KLayout), the block carries
 no TopMetal1 fill, and the abstract blocks TopMetal1 for the chip. The global
 TopMetal1 density of at least 25% (TM1.c, section 5.22) must therefore be
 reached over the chip with the block at 8.6%. The sign-off DRC of that build
@@ -319,7 +328,7 @@ other. Neither is divided or generated inside the block. Every crossing
 between them lies inside the block and is bounded there by a set_max_delay of
 8.0 ns.
 
-.. list-table:: Clock insertion delay inside the block (ns), the build of commit 82a3b3d (runs/16_hresetn_write_data.rst)
+.. list-table:: Clock insertion delay inside the block (ns), the build of commit 8f894f5 (runs/17_sram_pin_diodes.rst)
    :header-rows: 1
 
    * - Corner
@@ -328,29 +337,29 @@ between them lies inside the block and is bounded there by a set_max_delay of
      - pclk, mean arrival
      - hclk, mean arrival
    * - slow, 1.08 V, 125 C
-     - 0.825 to 2.672
-     - 0.428 to 0.446
-     - 2.523
-     - 0.538
+     - 0.791 to 2.594
+     - 0.426 to 0.446
+     - 2.491
+     - 0.537
    * - typical, 1.20 V, 25 C
-     - 0.495 to 1.642
-     - 0.268 to 0.281
-     - 1.547
-     - 0.332
+     - 0.483 to 1.599
+     - 0.267 to 0.284
+     - 1.529
+     - 0.331
    * - fast, 1.32 V, -40 C
-     - 0.315 to 1.064
-     - 0.178 to 0.189
-     - 0.997
+     - 0.312 to 1.040
+     - 0.178 to 0.193
+     - 0.985
      - 0.216
 
 The model figures are the rising-edge min_clock_tree_path and
 max_clock_tree_path of the three A0 Liberty views, and A1's views give the
-same figures within 0.002 ns. The earliest pclk sink is an SRAM clock pin
+same figures within 0.003 ns. The earliest pclk sink is an SRAM clock pin
 (``banks/g_bank[1]``), because each SRAM clock is taken from the tree ahead of
 the SRAM's input registers. In STA on A0's final database with the flow's slow
 parasitics, every SRAM clock pin leads its earliest address or write-data
-register by 0.928 to 1.467 ns, and its earliest enable register by at least
-0.581 ns (``curves/g_table[2]``, write enable). The views are written without
+register by 0.923 to 1.446 ns, and its earliest enable register by at least
+0.575 ns (``curves/g_table[2]``, write enable). The views are written without
 a driver at the clock pins and without derate, and their clock tree paths are
 scalars, so they do not follow the slew that the chip delivers.
 
@@ -366,10 +375,10 @@ The port budgets below count from the mean arrival, so the chip should balance
 its tree to it. A chip register that talks to the block should be clocked at
 the same time as the block's registers, which is the mean arrival after the
 edge at the block's clock pin. At the slow corner the registers on port
-paths lie within 0.010 ns of the mean for hclk and within 0.402 ns for pclk,
+paths lie within 0.011 ns of the mean for hclk and within 0.387 ns for pclk,
 against the sign-off limit of 0.5 ns. The pclk figure is set by bank 4's
 memory enable register ``banks/g_bank[4].men``, which ink_ready reaches and
-which is clocked early (2.124 ns against the mean of 2.526 ns), and none of
+which is clocked early (2.106 ns against the mean of 2.494 ns), and none of
 the 144 pclk port registers is over the limit. The port slacks below are
 timed with these arrivals. We recommend a strong clock buffer close to each
 clock pin, because a slow edge at the pin adds delay that the views do not
@@ -462,7 +471,7 @@ edge and to the SRAM memory enables (MEN). scan_out[11] leaves from
 ``banks/g_slot_select[0].select[0]``, the last flop of chain 11. The chip must
 keep within the 3.9 ns of each. The other ports have time to spare inside.
 
-.. list-table:: Port paths with the least slack, A0 sign-off of the build of commit 82a3b3d (runs/16_hresetn_write_data.rst), func
+.. list-table:: Port paths with the least slack, A0 sign-off of the build of commit 8f894f5 (runs/17_sram_pin_diodes.rst), func
    :header-rows: 1
 
    * - Check
@@ -471,46 +480,46 @@ keep within the 3.9 ns of each. The other ports have time to spare inside.
      - Path
    * - input setup
      - slow
-     - 0.799 ns
+     - 0.788 ns
      - ink_ready to ``banks/g_bank[3].men``
    * - output setup
      - slow
-     - 0.733 ns
+     - 0.846 ns
      - ``banks/g_slot_select[0].select[0]`` to scan_out[11]
    * - input hold
      - fast
-     - 0.098 ns
-     - scan_in[16] to the scan input of ``limited_copy/stage1``
+     - 0.075 ns
+     - scan_in[9] to the scan input of ``registers/limit[8]``
    * - output hold
      - fast
-     - 0.114 ns
+     - 0.108 ns
      - ``output_stage/ink_data[12]`` to ink_data[12]
 
-The sign-off of A1 found the same paths within 2 ps. The resets are left out
+The sign-off of A1 found the same paths within 5 ps. The resets are left out
 of the table, because they are bounded by set_max_delay (section Resets).
 
-No port path has the least hold slack of the block, which is 0.080 ns on a
-register path inside (section Open points). On the input with the least hold
-slack, scan_in[16], the input delay counts from the clock at the budget's
-reference register (``ahb/write_data[6]``, 0.206 ns at the fast corner with
-the early derate), and the data reach the scan input of
-``limited_copy/stage1`` through one buffer at 0.287 ns. That flop is clocked
-at 0.230 ns, and the 0.05 ns hold uncertainty and a library hold time of
--0.091 ns leave 0.098 ns. The chip meets the hold paths of every input as long
-as the input keeps the budget's minimum delay of 0 after the mean arrival.
+The input hold path from scan_in[9] is also the least hold slack of the
+block, 0.075 ns. Its input delay counts from the clock at the budget's
+reference register (``registers/ink[4].knot[7].value[7]``, 0.937 ns at the
+fast corner with the early derate), and the data reach the scan input of
+``registers/limit[8]``, the first flop of chain 9, through one buffer at
+1.031 ns. That flop is clocked at 0.995 ns, and the 0.05 ns hold uncertainty
+and a library hold time of -0.089 ns leave 0.075 ns. The chip meets the hold
+paths of every input as long as the input keeps the budget's minimum delay of
+0 after the mean arrival.
 
 The boundary arcs of the views are referenced to the clock pin and include the
-insertion delay. At the fast corner the input hold arcs reach 0.669 ns after
-the pclk pin (scan_in[6]), which lies under the 0.997 ns mean arrival, so a
+insertion delay. At the fast corner the input hold arcs reach 0.728 ns after
+the pclk pin (scan_in[9]), which lies under the 0.985 ns mean arrival, so a
 chip that balances to the mean arrival meets them with no delay outside. A
-chip that balances to the pin instead sees up to 0.669 ns of hold to fix on
+chip that balances to the pin instead sees up to 0.728 ns of hold to fix on
 those inputs.
 
 The views carry no max_capacitance or max_transition on the block's pins, so
 the chip's timer will not flag an overload. The chip should keep to the
 conditions of the sign-off, which are a driver of at least sg13g2_buf_4
 strength near each input pin and about 20 fF on each output. Input pin
-capacitance in the slow view is at most 0.111 pF on the data inputs
+capacitance in the slow view is at most 0.098 pF on the data inputs
 (scan_in[10]), and pclk has 0.104 pF.
 
 The hand-off SDCs hold the block's own constraints, one file for each mode
@@ -559,7 +568,7 @@ Resets, derives the length.
 
 Inside the block both pins are bounded by a set_max_delay of 8.0 ns with hold
 left out, and the views give them setup arcs and no hold arcs. The A0 sign-off
-of the build of commit 82a3b3d (runs/16_hresetn_write_data.rst) gave 1.386 ns
+of the build of commit 8f894f5 (runs/17_sram_pin_diodes.rst) gave 1.423 ns
 of recovery slack at the slow corner, from presetn to the first stage of its
 synchronizer. The chip can time the reset pins against those arcs or treat
 them as asynchronous.
@@ -579,7 +588,7 @@ domain, so there are no lockup latches, and no chain ends on the first stage
 of a synchronizer. The SRAMs are not on the chains, and their BIST pins are
 tied off inside the block.
 
-.. list-table:: Chains, scan report and flush check of the build of commit 82a3b3d (runs/16_hresetn_write_data.rst)
+.. list-table:: Chains, scan report and flush check of the build of commit 8f894f5 (runs/17_sram_pin_diodes.rst)
    :header-rows: 1
 
    * - Chains
@@ -630,10 +639,10 @@ While scan_en is high the clock gates pass the clock and the SRAMs see their
 memory enable low. The shift constraints (``unimak_cse_shift.sdc``) set both
 clocks to 40 ns, hold test_mode, scan_en, presetn and hresetn at 1 by case
 analysis and give every port 10 ns outside. In the A0 sign-off of the build of
-commit 82a3b3d (runs/16_hresetn_write_data.rst) shift had 6.285 ns of setup
+commit 8f894f5 (runs/17_sram_pin_diodes.rst) shift had 6.266 ns of setup
 slack at the slow corner, from ``bridge/bus_error`` to ``ahb/response_last``,
-and 0.080 ns of hold slack at the fast corner, on the same register path as in
-func (section Open points).
+and 0.075 ns of hold slack at the fast corner, on the same path from
+scan_in[9] as in func (section Port budgets).
 
 Capture has no constraints of its own. Both mode SDCs hold scan_en and
 test_mode constant, so the paths from scan_en to the flops, the clock gates
@@ -672,7 +681,7 @@ fast_1p32V_m40C for the cells and fast_1p32V_m55C for the SRAMs, and
 no corner of its own, so the sign-off runs the kit's three default corners
 (slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C). At fast_1p32V_m40C it read
 the SRAMs' fast_1p32V_m55C Liberty, as its timing script in the build of
-commit 82a3b3d (runs/16_hresetn_write_data.rst) shows.
+commit 8f894f5 (runs/17_sram_pin_diodes.rst) shows.
 
 At the top the pairing changes nothing that the chip times. No port path of
 either mode passes through an SRAM. The only port that reaches SRAM pins is
@@ -684,35 +693,35 @@ Inside the block the colder view gives the SRAMs slightly shorter
 clock-to-output and hold times than they have at -40 C. Paths out of the SRAMs
 have a lot of hold slack, and the fast setup slack is large, so only hold at
 the SRAM inputs depends on the pairing. We timed A0's final database of the
-build of commit 82a3b3d (runs/16_hresetn_write_data.rst) at the fast corner
+build of commit 8f894f5 (runs/17_sram_pin_diodes.rst) at the fast corner
 (func, flow's fast parasitics) once with each SRAM view.
 
-.. list-table:: Fast-corner hold at the SRAMs, STA of A0's final database of the build of commit 82a3b3d (runs/16_hresetn_write_data.rst)
+.. list-table:: Fast-corner hold at the SRAMs, STA of A0's final database of the build of commit 8f894f5 (runs/17_sram_pin_diodes.rst)
    :header-rows: 1
 
    * - SRAM view
      - Worst hold at SRAM inputs
      - SRAM input pins failing
-     - Library hold time at banks/g_bank[2] A_DIN[3]
+     - Library hold time at banks/g_bank[2] A_DIN[7]
      - Worst hold from SRAM outputs
    * - fast_1p32V_m55C (as signed off)
-     - +0.083 ns
+     - +0.080 ns
      - 0 of 488
-     - 0.371 ns
-     - +1.237 ns
+     - 0.377 ns
+     - +1.259 ns
    * - typ_1p20V_25C (bound)
-     - -0.144 ns
-     - 169 of 488
-     - 0.597 ns
-     - +2.304 ns
+     - -0.147 ns
+     - 154 of 488
+     - 0.604 ns
+     - +2.327 ns
 
 The typical view is far from the truth at 1.32 V, and it only shows how
 strongly the SRAM input checks follow the view. If the hold time is taken as
 linear in temperature between the two views, -40 C adds 15/80 of the
-difference. That is 0.042 ns at ``banks/g_bank[2]`` A_DIN[3], the worst
-input (+0.083 ns with the -55 C view), and at most 0.043 ns at any SRAM
+difference. That is 0.043 ns at ``banks/g_bank[2]`` A_DIN[7], the worst
+input (+0.080 ns with the -55 C view), and at most 0.043 ns at any SRAM
 input. This overstates the step, because the typical view is also at the
-lower voltage. The worst input would keep about 0.040 ns of slack, and no
+lower voltage. The worst input would keep about 0.037 ns of slack, and no
 input less. This is an estimate, because the kit has no view to
 measure it. A chip that times the block flat, or holds SRAMs of its own,
 should pair its fast corner the same way and keep a margin of that size at
@@ -778,8 +787,8 @@ corner's libraries loaded, because with several corners loaded the fast view
 takes the slow clock-to-output times. The views are written from the func
 constraints with the port drivers left out, so the chip supplies its own, and
 with the clock source latency at 0. They carry the insertion delay of the
-block's own trees. The build of commit 82a3b3d
-(runs/16_hresetn_write_data.rst) wrote both sets, and the figures in these
+block's own trees. The build of commit 8f894f5
+(runs/17_sram_pin_diodes.rst) wrote both sets, and the figures in these
 notes come from those files.
 
 The A1 sign-off configuration holds the base layers, placement, clock tree,
@@ -790,7 +799,7 @@ included. Run on the two GDS of that build, the comparison found the 8 base
 layers identical and changes on Metal1 to Metal5 and Via1 to Via4 only. The A1
 change adds logic only between two registers, and REV is a constant, but the
 router also moved a few nets beside the changed ones. The boundary arcs of the
-A1 views therefore differ from A0's by up to 0.058 ns (ink_data[31] at the
+A1 views therefore differ from A0's by up to 0.066 ns (ink_data[31] at the
 slow corner). Each GDS goes with the timing views, netlist and parasitics of
 its own stepping.
 
@@ -828,9 +837,9 @@ pclk from clock-tree leaves and are stitched into the chains (their scan
 enable is scan_en), so a change can use one without touching the clock tree or
 the chains. Its D pin sits on the tie-low and its reset on the tie-high.
 
-A0 of the build of commit 82a3b3d (runs/16_hresetn_write_data.rst) holds 279
-groups with 1,814 cells, 3.38% of the final standard-cell area of 710,546 um2.
-The farthest cell stands 66.7 um from a group against the specification's
+A0 of the build of commit 8f894f5 (runs/17_sram_pin_diodes.rst) holds 279
+groups with 1,814 cells, 3.36% of the final standard-cell area of 715,206 um2.
+The farthest cell stands 68.7 um from a group against the specification's
 75 um, and the project's spare check passed on A0 and A1.
 
 A metal-only change uses the spares as follows.
@@ -850,7 +859,7 @@ A metal-only change uses the spares as follows.
 The east region holds 51 each of NOR4, NAND2 and AND2 for the A1 zeroing,
 which needs 12, 6 and 12. A1 uses the cells below, 31 spare cells in all.
 
-.. list-table:: Spare cells used by A1, the build of commit 82a3b3d (runs/16_hresetn_write_data.rst)
+.. list-table:: Spare cells used by A1, the build of commit 8f894f5 (runs/17_sram_pin_diodes.rst)
    :header-rows: 1
    :widths: 20 46 34
 
@@ -879,8 +888,8 @@ Each REV bit has a tie-low and a tie-high of its own in the ``revision``
 block, and in A0 only the tie-low has a load, so REV needs no spare cell.
 ``limiter/limit_hit`` is kept by name in A0 with its driver and no load. The
 A1 ECO changed 112 nets on 57 cells and added, moved or resized no cell. The
-router laid new wiring on 123 nets in one round, 12 of them beside the
-change, and the sign-off of A1 counted 124 nets routed again. Detailed
+router laid new wiring on 125 nets in one round, 14 of them beside the
+change, and the sign-off of A1 counted 126 nets routed again. Detailed
 routing and antenna checks of the ECO found no violation.
 
 The lane gates take only the functional loads of bits 1:0, and the scan
@@ -892,7 +901,7 @@ bits 1:0 of a lane register, in A0 or in A1. The gated bits
 the 7,866 scan data and scan enable pins of A1 is on the same net as in
 A0.
 
-.. list-table:: Setup and hold of the changed paths, ECO report of the build of commit 82a3b3d (runs/16_hresetn_write_data.rst), flow extraction
+.. list-table:: Setup and hold of the changed paths, ECO report of the build of commit 8f894f5 (runs/17_sram_pin_diodes.rst), flow extraction
    :header-rows: 1
 
    * - Paths
@@ -901,27 +910,27 @@ A0.
      - A0 hold, fast
      - A1 hold, fast
    * - lane registers to any endpoint, worst of six lanes
-     - 6.869 ns
-     - 5.258 ns
-     - 0.117 ns
-     - 0.133 ns
+     - 6.874 ns
+     - 5.207 ns
+     - 0.132 ns
+     - 0.145 ns
    * - into ``limiter/limited``
-     - 7.300 ns
-     - 0.855 ns
+     - 7.276 ns
+     - 0.971 ns
      - 0.207 ns
-     - 0.319 ns
+     - 0.325 ns
    * - whole design
-     - 0.562 ns
-     - 0.563 ns
+     - 0.513 ns
+     - 0.513 ns
      - 0.080 ns
      - 0.080 ns
 
-The worst lane path runs from ``linearize/linear_ink[12]`` through the lane 1
-gates (``spare_B_260_nor4_1``, ``spare_B_113_nand2_1`` and
-``spare_B_113_and2_1``) into ``output_stage/ink_data[11]``. The three levels
+The worst lane path runs from ``linearize/linear_ink[57]`` through the lane 5
+gates (``spare_B_104_nor4_1``, ``spare_B_97_nand2_1`` and
+``spare_B_97_and2_1``) into ``output_stage/ink_data[51]``. The three levels
 of spare gates and their wires cost 1.5 to 1.8 ns of the lane margin. The
 LIMITED flop now also takes ``limiter/limit_hit``, whose logic leaves
-0.855 ns of setup slack at the slow corner.
+0.971 ns of setup slack at the slow corner.
 
 The spare map (``spare_map.csv``) lists every spare cell of a stepping's final
 database, one row a cell. A first comment line names the database.
@@ -949,19 +958,19 @@ database, one row a cell. A first comment line names the database.
 A gate counts as used once an input leaves the group's tie nets or its output
 drives a net. A flop counts as used once its D pin leaves them, and a tie cell
 once its net has a load outside the group. Run on the two databases of the
-build of commit 82a3b3d (runs/16_hresetn_write_data.rst), the generator
+build of commit 8f894f5 (runs/17_sram_pin_diodes.rst), the generator
 listed 279 groups and 1,814 cells in each. All are free in A0, and 31 are in
 use in A1, which are the 30 lane gates and the OR2.
 
 Open points
 ===========
 
-- In this build setup has +0.562 ns at the slow corner
-  (``crossbar/slot_data[41]`` to ``g_lane[4].lane/product[0][15]``). Hold has
-  +0.080 ns at the fast corner, from ``banks/address_fraction[15]`` to
-  ``banks/array_fraction[15]``, a path inside the block, and port skew is
-  0.402 ns against 0.5 ns (section Clocks). The sign-off of A1 gave the same
-  figures within 0.002 ns.
+- In this build setup has +0.513 ns at the slow corner, on the read of curve
+  table 2 (``curves/g_table[2].curve/macro`` A_DOUT[10] to
+  ``sort/rank[4]``). Hold has +0.075 ns at the fast corner, from scan_in[9]
+  to the scan input of ``registers/limit[8]`` (section Port budgets), and
+  port skew is 0.387 ns against 0.5 ns (section Clocks). The sign-off of A1
+  gave the same figures within 0.002 ns.
 - Capture mode has no SDC, so scan_en and test_mode are not timed (section
   Scan and test).
 - Hold at the SRAM inputs at -40 C rests on the -55 C SRAM view and on the

@@ -260,3 +260,13 @@ standard-cell area with spares, without macros.
      - 0
      - 710,546
      - 16
+   * - release run 1.3: SRAM pin diodes
+     - 8f894f5, checks at 2ef6915
+     - routed, DRC repair, GDS, views, A1 ECO, sign-off, own checks with the strict antenna deck and release of both
+     - +0.512 before ECO (flow), +0.513
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 715,206
+     - 17
