@@ -28,8 +28,8 @@ release 1.2, and found every figure within its tolerance.
 
 - Release 1.3 mends a fault of 1.2 that the sign-off does not show: three
   SRAM address nets of banks 1 and 3 broke the kit's antenna limit of 200 on
-  Metal3 (ratios 235 to 250) once the gates and metal inside the SRAMs are
-  counted. Every SRAM input that a cell drives, and every gate that an SRAM
+  Metal3 (ratios 235 to 250 with the kit's deck made strict) once the gates
+  and metal inside the SRAMs are counted. Every SRAM input that a cell drives, and every gate that an SRAM
   output drives, now has an antenna diode within 25 um of its pin (881
   pins), and the project's own antenna check, the kit's deck made strict, runs
   on the GDS of both steppings. It found no marker on either. The RTL is
@@ -177,4 +177,6 @@ counts as signed off.
 | `make signoff` | every stage of A0 and A1 from a clean checkout, the sign-off command on both and the project's own checks on both |
 | `make check-antenna`, `make check-antenna-a1` | the kit's antenna deck made strict on the GDS of A0 or A1, SRAM layouts included (about 22 minutes each) |
 
-`.ci/run` installs what is missing and calls `make ci`. From a fresh clone of commit e2954bf with an empty home folder it passed in 9 min 6 s, beside the release build, and from one of 59eae3c, which changes the interface and specification text on hresetn only, in 6 min 31 s.
+`.ci/run` installs what is missing and calls `make ci`. From a fresh clone of
+commit 86dffb4 with an empty home folder it passed in 10 min 57 s, beside
+another layout build.
