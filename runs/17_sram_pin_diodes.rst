@@ -44,10 +44,14 @@ ECO stop on a pin without a diode within 25 um. Tied SRAM inputs (BIST pins,
 byte masks, A_DLY) have a tie cell of their own beside the pin and get no
 diode.
 
-On the tree-stage database: 881 pins (497 SRAM inputs, 384 read-register
-gates), every diode within 24.8 um; the first ECO round added 2 more. Global
-route with the diodes gave setup +0.204 ns and fast-corner hold +0.066 ns
-(release 1.2: +0.207 and +0.080 ns), and check_antennas found no violation.
+In the global-route stage of the release run: 881 pins (497 SRAM inputs, 384
+read-register gates), every diode within 24.8 um. The first ECO round added
+2 more: one on bank 2's A_DIN[12], which a hold delay cell (``hold10124``)
+had taken off its diode's net, and one beside
+``banks/g_bank[3].captured[2]``, which the global-route stage's own diode
+repair had pushed over 25 um from its diode. Global route with the diodes
+gave setup +0.204 ns and fast-corner hold +0.066 ns (release 1.2: +0.207 and
++0.080 ns), and check_antennas found no violation.
 
 Check
 -----
