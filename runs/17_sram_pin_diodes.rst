@@ -91,6 +91,22 @@ The self-test (``make check-antenna-selftest``, in ``make ci``) draws one
      - 328.8
      - fail
 
+On the release 1.2 layout, rebuilt from a fresh clone of 57da59d with
+``make finish`` at the default thread counts (setup +0.562 ns as in record
+16), the check failed as it must:
+
+.. code-block:: text
+
+    Ant.b_Metal3 at 1199.43 1155.43 um, ratio 248.8     (bank 1, at A_ADDR[4])
+    Ant.b_Metal3 at 1188.21 171.59 um, ratio 238.0      (bank 3, at A_ADDR[1] and A_ADDR[0])
+    Ant.b_Metal3 at 1188.21 165.82 um, ratio 234.1
+    ANTENNA FAIL: strict deck on unimak_cse of .../base12_a0.gds (119 report categories), 30 markers over the limit, 58 between 200 and 220
+
+The 30 markers are the gates of those three nets, two each, on Metal3 and
+every layer above, and the 58 standing ones lie on nets of banks 0, 2 and 3
+at 202.9 to 215.1. The markers lie inside the banks, where the address and control pins
+enter. The run took 19 min 55 s (8 threads).
+
 The first ``make ci`` of 8f894f5 failed the self-test: the deck takes a
 relative report path from the input's folder, so no report was found.
 2ef6915 passes absolute paths.

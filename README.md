@@ -28,8 +28,8 @@ release 1.2, and found every figure within its tolerance.
 
 - Release 1.3 mends a fault of 1.2 that the sign-off does not show: three
   SRAM address nets of banks 1 and 3 broke the kit's antenna limit of 200 on
-  Metal3 (ratios 235 to 250 with the kit's deck made strict) once the gates
-  and metal inside the SRAMs are counted. Every SRAM input that a cell drives, and every gate that an SRAM
+  Metal3 (ratios 234.1 to 248.8 by the project's strict antenna check on a
+  rebuild of 1.2) once the gates and metal inside the SRAMs are counted. Every SRAM input that a cell drives, and every gate that an SRAM
   output drives, now has an antenna diode within 25 um of its pin (881
   pins), and the project's own antenna check, the kit's deck made strict, runs
   on the GDS of both steppings. It found no marker on either. The RTL is
